@@ -1,0 +1,413 @@
+Interface
+=========
+
+THIES-AFD judges the packets of one 1.6 Tb/s egress pipe. Each of its four
+ports presents a descriptor and receives a verdict (the handle and a drop
+bit) exactly 18 cycles later. This document gives what is seen at the pins
+and registers of ``afd_top``, fully enough to verify the block from. The
+algorithms behind the verdict are in the plan (section "Port partition").
+
+Cycles are counted on ``clk``. "Cycle n" is the interval that follows rising
+edge n. A signal "in cycle n" is driven during that cycle and sampled at edge
+n+1.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 10 30
+
+   * - Interface
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+   * - Descriptors, P = 0 to 3
+     - ``dscP_valid``, ``dscP_tuple[103:0]``, ``dscP_length[13:0]``,
+       ``dscP_queue[3:0]``, ``dscP_handle[15:0]``
+     - west
+     - clk
+     - input 300 ps
+   * - Verdicts, P = 0 to 3
+     - ``vrdP_valid``, ``vrdP_handle[15:0]``, ``vrdP_drop``
+     - east
+     - clk
+     - output 420 ps
+   * - Depth lanes, L = 0 to 3
+     - ``depL_valid``, ``depL_queue[5:0]``, ``depL_depth[19:0]``
+     - north
+     - clk
+     - input 450 ps
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - south
+     - mgmt_clk
+     - 1.6 ns each way
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``mgmt_clk``, ``mgmt_rst_n``
+     - south
+     -
+     -
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - both
+     - shift: 4 ns each way
+
+Every data input and output is registered in ``afd_top`` next to its pin,
+with only a buffer between the pin and the flop. ``clk`` runs at 1.19 GHz
+(0.840 ns) and ``mgmt_clk`` at 250 MHz. The two are asynchronous.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The neighbouring blocks must see the same clock, so the clock latency that
+the clock tree gives ``afd_top`` is binding on them. The integration notes
+give the figure at each corner.
+
+Descriptors
+-----------
+
+A descriptor is valid for the one cycle in which ``dscP_valid`` is high. It
+carries the five-tuple of its flow, the packet length in bytes, the local
+queue (0 to 15) and an opaque handle that comes back with the verdict.
+
+Descriptors on one port are at least two cycles apart. At line rate there is
+one every two cycles on every port. A descriptor that follows the previous
+one on its port by one cycle is a protocol error. It gets a verdict with drop
+0 at the normal latency, does not touch the flow table and is counted in
+``PROTOCOL_ERRORS``. Each descriptor of a run of back-to-back cycles after
+the first is an error.
+
+A descriptor whose queue is at or above ``QUEUES_PER_PORT`` (16 in this
+build) gets drop 0, does not touch the flow table and is counted in
+``QUEUE_ERRORS``.
+
+Verdicts
+--------
+
+A descriptor in cycle c gives a verdict in cycle c + 18 on the same port:
+``vrdP_valid`` high for one cycle, the descriptor's handle and the drop bit.
+The latency never varies. Verdicts leave in descriptor order. Every accepted
+descriptor gets exactly one verdict, protocol errors and sweep bypasses
+included. A descriptor that is in the pipeline when ``rst_n`` asserts gets no
+verdict.
+
+The drop bit is 1 only for a hit in the flow table whose updated byte count
+(the rate) exceeds its queue's fair share, and then with probability
+1 - fair/rate. The plan gives the rule to the bit.
+
+Depth lanes
+-----------
+
+The traffic manager reports queue depths on four lanes. ``depL_queue`` is the
+global queue number {port[1:0], local queue[3:0]}, and ``depL_depth`` the
+depth in bytes. Each lane may carry one report in every cycle. A report for a
+local queue at or above ``QUEUES_PER_PORT`` is ignored. When two lanes carry
+the same queue in one cycle, the higher lane number wins. A report in cycle d
+is read by loop visits issued at edge d + 4 or later.
+
+Register port
+-------------
+
+The register port runs on ``mgmt_clk``. The host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and holds them
+until ``reg_ack``. ``reg_ack`` is a one-cycle pulse, and ``reg_rdata`` carries
+the read data in that cycle (0 for a write). The host may raise the next
+request in the cycle after ``reg_ack``. Addresses are word addresses. An
+unmapped address reads 0 and ignores writes. Accesses are served one at a
+time, in the order of their requests.
+
+An access crosses into the ``clk`` domain by a four-phase handshake, so a
+read takes about 12 ``clk`` cycles plus 3 ``mgmt_clk`` cycles when its
+target answers at once. An access to ``afd_fair`` while the loop is enabled
+waits for the gap between two passes, up to one pass (``LOOP_CYCLES``
+cycles).
+
+Registers
+---------
+
+Addresses are hexadecimal. ``p`` is a port (0 to 3), ``w`` a way (0 to 3),
+``q`` a local queue (0 to ``QUEUES_PER_PORT`` - 1) and ``g`` a global queue
+{port, local queue}. Counters are 32 bits wide, wrap, and are cleared only by
+``rst_n``. Writes to read-only registers are ignored. Bits above a register's
+width read 0.
+
+Top (base 0x0000)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - 0xAFD0_0110
+     - {0xAFD0, version 0x01, ``QUEUES_PER_PORT``}
+   * - 0x001
+     - EPOCH_CYCLES
+     - RW
+     - 4096
+     - cycles per epoch, 24 bits. A value below 1,024 is stored as 1,024.
+       A write takes effect at the next epoch tick.
+   * - 0x002
+     - EPOCH
+     - RO
+     - 0
+     - current epoch number, 12 bits
+   * - 0x003
+     - SAMPLE_PROBABILITY
+     - RW
+     - 0x0400
+     - a miss is sampled when its 16-bit sample draw is below this value
+   * - 0x004 + p
+     - SAMPLE_SEED[p]
+     - RW
+     - see below
+     - seed of port p's sample LFSR; a write loads the LFSR. A write of 0 is
+       ignored.
+   * - 0x008 + p
+     - RANDOM_SEED[p]
+     - RW
+     - see below
+     - seed of port p's drop LFSR; a write loads the LFSR. A write of 0 is
+       ignored.
+   * - 0x010 + p
+     - VERDICTS[p]
+     - RO
+     - 0
+     - verdicts sent on port p
+   * - 0x014 + p
+     - DROPS[p]
+     - RO
+     - 0
+     - verdicts with drop 1 on port p
+
+The reset seeds are 0x13579BDF, 0x2468ACE1, 0x0F1E2D3C and 0x4B5A6978 for
+the sample LFSRs of ports 0 to 3, and 0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B and
+0xC2B2AE35 for the drop LFSRs.
+
+Port partition p (base 0x1000 + p x 0x1000)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - STATUS
+     - RO
+     - 0
+     - bit 0: the sweep has finished
+   * - 0x004 + w
+     - SCRUB_POSITION[w]
+     - RO
+     - 0
+     - set that way w's scrubber visits next, 8 bits
+   * - 0x008
+     - PROTOCOL_ERRORS
+     - RO
+     - 0
+     - descriptors one cycle after the previous one
+   * - 0x009
+     - QUEUE_ERRORS
+     - RO
+     - 0
+     - descriptors with a queue at or above ``QUEUES_PER_PORT``
+   * - 0x100 + q
+     - FAIR_SHARE[q]
+     - RO
+     - 0xFFFFFF
+     - fair share in use for queue q, 24 bits
+   * - 0x200 + q
+     - PACKETS[q]
+     - RO
+     - 0
+     - verdicts for queue q
+   * - 0x300 + q
+     - DROPS[q]
+     - RO
+     - 0
+     - verdicts with drop 1 for queue q
+
+Fair-share partition (base 0x5000)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - CONTROL
+     - RW
+     - 1
+     - bit 0: loop enabled
+   * - 0x001
+     - LOOP_CYCLES
+     - RW
+     - 256
+     - cycles from one pass start to the next, 16 bits. A value below 128
+       is stored as 128.
+   * - 0x002
+     - KI
+     - RW
+     - 0
+     - integral gain, 16 bits, in units of 2^-20 share per byte
+   * - 0x003
+     - KP
+     - RW
+     - 0
+     - proportional gain, 16 bits, in the same units
+   * - 0x004
+     - SHARE_MIN
+     - RW
+     - 0
+     - lowest share, 24 bits
+   * - 0x005
+     - SHARE_MAX
+     - RW
+     - 0xFFFFFF
+     - highest share, 24 bits
+   * - 0x006
+     - STATUS
+     - RO
+     - 0
+     - bit 0: loop state initialised; bits 31:16: passes completed
+   * - 0x100 + g
+     - TARGET[g]
+     - RW
+     - 0
+     - target depth of queue g in bytes, 20 bits
+   * - 0x200 + g
+     - DEPTH[g]
+     - RO
+     - 0
+     - latest reported depth of queue g
+   * - 0x300 + g
+     - LOOP_SHARE[g]
+     - RW
+     - 0xFFFFFF
+     - share held in loop state. A write sets the share and clears the
+       fraction; the new value is broadcast at the queue's next visit.
+   * - 0x400 + g
+     - LOOP_PREVIOUS[g]
+     - RO
+     - 0
+     - depth seen at the queue's last visit
+
+Global queues whose local number is at or above ``QUEUES_PER_PORT`` are not
+mapped. Every register of ``afd_fair`` except STATUS is applied by the loop
+at the start of the next pass, so a pass always runs on one set of values.
+
+Timing of internal events
+-------------------------
+
+These figures tie what the registers set to what the pins show. Edge r is the
+first rising edge of ``clk`` at which ``rst_n`` is sampled high. EC is
+EPOCH_CYCLES and LC is LOOP_CYCLES.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Cycle or edge
+   * - first descriptor accepted
+     - cycle r + 3
+   * - descriptors bypass the flow table (sweep), drop 0
+     - cycles r + 3 to r + 256
+   * - first descriptor that uses the flow table
+     - cycle r + 257
+   * - epoch of a descriptor in cycle c (EC unchanged since reset)
+     - floor((c - r - 2) / EC), modulo 4,096
+   * - loop state initialised
+     - edges r + 5 to r + 68
+   * - loop visit of active queue i (pass k, LC unchanged)
+     - read issued at edge r + 69 + k x LC + i
+   * - new share of that visit used by descriptors
+     - in cycle r + 69 + k x LC + i + 6 or later
+   * - depth report in cycle d used by a visit issued at edge v
+     - if d + 4 is at most v
+
+The active queues are visited in the order of their global numbers, skipping
+local numbers at or above ``QUEUES_PER_PORT``. A pass visits 4 x
+``QUEUES_PER_PORT`` queues in as many consecutive cycles. With the loop
+disabled at a pass start, that pass is skipped.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two descriptors of one flow 2 or 3 cycles apart
+     - the second sees the first's update exactly, as if the table were
+       written at once
+   * - an epoch tick between them
+     - the second sees the first's counter halved once more
+   * - the scrubber and a descriptor on one set
+     - no visible effect; a stale way and an invalid way behave alike, so
+       scrubbing never changes a verdict
+   * - two depth lanes on one queue in one cycle
+     - the higher lane number wins
+   * - a share broadcast and a descriptor of its queue
+     - the table above decides; there is no order left free
+   * - a register write to ``afd_fair`` and a pass
+     - the write waits for the gap, and the next pass uses it
+   * - a register access to loop state and the loop engine
+     - the access waits for the gap; it never meets a visit
+   * - a seed write and a descriptor in the same cycle
+     - the descriptor uses the old state, and the LFSR then holds the seed
+   * - descriptors during the sweep
+     - drop 0 at the normal latency; the table is untouched
+
+Resets
+------
+
+``rst_n`` resets the core domain, and ``mgmt_rst_n`` the management side of
+the register port. Both are asynchronous at the pins and released
+synchronously inside.
+
+``rst_n`` alone: no descriptor is accepted and no verdict leaves while it is
+low, and the descriptors in the pipeline are lost. All configuration
+registers return to their reset values and all counters clear. After the
+release every port partition clears its flow table (the sweep) and the
+fair-share partition initialises its loop state, as the table above gives. A
+register request that is waiting, or that arrives while ``rst_n`` is low, is
+not acknowledged until the core is out of reset, and is then served once. An
+access that was in progress when ``rst_n`` asserted is served again after
+the release, unless its acknowledge had already been raised, in which case
+the acknowledge and its read data stand until the request falls, and the
+access is not repeated.
+
+``mgmt_rst_n`` alone: the management side returns to idle, ``reg_ack`` stays
+low and requests are ignored while it is low. An access that was in
+progress completes in the core domain and may or may not take effect, but it
+is never acknowledged. The first request after the release waits until the
+core domain has finished that access, and is then served with its own data.
+Configuration held in the core domain is not changed by ``mgmt_rst_n``.
+
+Scan
+----
+
+In shift mode (``scan_en`` high) both clocks run at 100 MHz and each
+``scan_in`` bit shifts through its chain to the same-numbered ``scan_out``.
+Chains 0 to 14 are on ``clk`` and chain 15 on ``mgmt_clk``. The chains hold
+every flop but the reset synchronizers' first stages. ``scan_en`` must be low
+in functional operation.
