@@ -1,0 +1,39 @@
+LEVELS = afd_port afd_fair afd_top
+
+# RTL of each level, in the order of its design file
+design_file = $(if $(filter afd_top,$(1)),design.json,designs/$(1).json)
+read_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call read_files,$(call design_file,$(level)))))
+
+.PHONY: all synth bench early FORCE $(addprefix synth-,$(LEVELS)) $(addprefix bench-,$(LEVELS)) \
+	$(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or its settings change, never for a date alone. The stamp
+# holds a SHA-256 of each input and is rewritten only when that list differs.
+build/%/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(call synth_settings,$*)'; sha256sum $(call synth_inputs,$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* synthesis inputs changed"; fi
+
+# SYNTHESIS
+synth: $(addprefix synth-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/$(level).v))
+
+# SIGN-OFF
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# The early check takes the placed layout once there is one, else the synthesized netlist.
+early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
+
+early: $(addprefix early-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/synth/$(level).v))
+$(addprefix early-,$(LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(call early_input,$*)

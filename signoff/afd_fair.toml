@@ -1,0 +1,49 @@
+include = "signoff/afd_fair.limits.toml"
+design = "designs/afd_fair.json"
+
+[files]
+synth = "build/afd_fair/synth/afd_fair.v"
+def = "build/afd_fair/final.def"
+gds = "build/afd_fair/final.gds"
+
+# PORT BUDGETS
+# Inputs and outputs each take 0.55 of the period, and inputs may come 40 ps early.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.04, 0.462]
+output_ns = [0.0, 0.462]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.04, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afd_fair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afd_fair.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# for the top's bench, which runs this partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
