@@ -1,0 +1,53 @@
+source flow/common/settings.tcl
+source flow/common/m6_tracks.tcl
+source flow/common/outline.tcl
+source flow/common/scan.tcl
+
+read_physical
+read_libraries
+read_verilog $::env(NETLIST)
+link_design afd_port
+
+# SCAN FLOPS
+# Swapped before sizing so that the outline counts the larger scan flops.
+scan_swap_flops
+
+# OUTLINE
+lassign [partition_outline 0.54 1.5] die core
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+partition_tracks
+
+# SRAMS
+# Two mirrored pairs under the north edge, each pair's pins facing the
+# channel between them: FN (pins east) at the west end of the pair, N (pins
+# west) at its east end. The two middle macros stand back to back.
+lassign [core_box] core_lx core_ly core_ux core_uy
+set rams [macro_insts fakeram_256x64]
+if {[llength $rams] != 4} {
+  error "expected 4 fakeram_256x64, found [llength $rams]"
+}
+set ram_w 16.72
+set ram_h 42.0
+set ram_y [snap_down [expr {$core_uy - $ram_h}] $m5_pitch]
+set west [snap_up $core_lx $m5_pitch]
+set middle [snap_down [expr {($core_lx + $core_ux) / 2.0}] $m5_pitch]
+set east [snap_down [expr {$core_ux - $ram_w}] $m5_pitch]
+place_block [lindex $rams 0] $west $ram_y MY
+place_block [lindex $rams 1] [expr {$middle - $ram_w}] $ram_y R0
+place_block [lindex $rams 2] $middle $ram_y MY
+place_block [lindex $rams 3] $east $ram_y R0
+
+partition_taps
+
+# PINS
+# All on the south edge on M5: descriptor in the west, verdict in the east,
+# broadcast and configuration between them, clock in the middle.
+south_pins [port_names in_*] 0.02 0.44
+south_pins [port_names fs_*] 0.44 0.49
+south_pins [concat [port_names rst_n] [port_names scan_*]] 0.51 0.55
+south_pins [port_names cfg_*] 0.55 0.84
+south_pins [port_names out_*] 0.86 0.98
+centre_clock_pin
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan

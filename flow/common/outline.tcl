@@ -1,0 +1,127 @@
+# PARTITION OUTLINE
+# Core from the measured area, die from the core plus the margins, then
+# snapped: width to the M5 pitch, height to the mirror-safe M6 grid, core to
+# whole sites and rows.
+set core_margin 1.08
+
+proc design_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+proc partition_outline {utilization aspect} {
+  global core_margin site_width row_height m5_pitch
+  lassign [design_areas] cells macros
+  set core_area [expr {($cells + $macros) / $utilization}]
+  set m $core_margin
+  # (aspect h - 2m)(h - 2m) = core area
+  set b [expr {-2.0 * $m * ($aspect + 1.0)}]
+  set c [expr {4.0 * $m * $m - $core_area}]
+  set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+  set die_w [snap_up [expr {$aspect * $height}] $m5_pitch]
+  set die_h [mirror_safe_height $height]
+  set core_w [snap_down [expr {$die_w - 2.0 * $m}] $site_width]
+  set core_h [snap_down [expr {$die_h - 2.0 * $m}] $row_height]
+  set die [list 0 0 $die_w $die_h]
+  set core [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]]
+  puts [format "Outline: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cells $macros $core_area]
+  puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f %%" \
+    $die_w $die_h $core_w $core_h [expr {100.0 * ($cells + $macros) / ($core_w * $core_h)}]]
+  return [list $die $core]
+}
+
+proc macro_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc core_box {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+}
+
+proc die_box {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  return [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
+
+# Macro pins are M4 bars on 0.048 from the macro's origin: callers keep the
+# lower left corner on that grid so that the pins meet the M4 tracks. The
+# database is set directly because a partition at the top may reach past the
+# last whole row.
+proc place_block {inst x y orient} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %s at %.3f %.3f %s" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient]
+}
+
+proc partition_tracks {} {
+  global platform_dir
+  source $platform_dir/openRoad/make_tracks.tcl
+  m6_make_partition_tracks
+}
+
+proc partition_taps {} {
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2.0 -halo_width_y 2.0
+}
+
+# Pins of a prefix along a stretch of the south edge, in fractions of its width.
+proc south_pins {ports from to} {
+  if {[llength $ports] == 0} {
+    return
+  }
+  lassign [die_box] lx ly ux uy
+  set width [expr {$ux - $lx}]
+  set_io_pin_constraint -pin_names $ports \
+    -region bottom:[format %.3f [expr {$lx + $from * $width}]]-[format %.3f [expr {$lx + $to * $width}]]
+}
+
+proc north_pins {ports from to} {
+  if {[llength $ports] == 0} {
+    return
+  }
+  lassign [die_box] lx ly ux uy
+  set width [expr {$ux - $lx}]
+  set_io_pin_constraint -pin_names $ports \
+    -region top:[format %.3f [expr {$lx + $from * $width}]]-[format %.3f [expr {$lx + $to * $width}]]
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports -quiet $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# clk on the M5 track nearest the middle of the south edge
+proc centre_clock_pin {} {
+  global m5_pitch
+  lassign [die_box] lx ly ux uy
+  set x [expr {[snap_down [expr {($lx + $ux) / 2.0}] $m5_pitch] + 0.012}]
+  place_pin -pin_name clk -layer M5 -location [list $x 0.0] -force_to_die_boundary
+}

@@ -1,0 +1,94 @@
+# PHYSICAL FLOW
+# Each stage reads the previous stage's database from build/<level>/ and
+# writes its own .odb and .def. A stage reruns only when the content of its
+# inputs changes: the .inputs file holds their checksums and is rewritten
+# only when one of them differs.
+
+BUILD ?= build
+PNR_PARTITIONS := afd_port afd_fair
+PNR_LEVELS := $(PNR_PARTITIONS) afd_top
+PNR_CORNERS := SS TT FF
+FLOW_COMMON := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+IMAGER ?= openroad -no_init -no_splash -exit
+
+# Netlists come from synthesis; the functional-mode constraints time the
+# layout, and everything they source counts as an input.
+$(foreach level,$(PNR_LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(PNR_LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
+sdc_inputs = $(SDC_$(1)) $(wildcard constraints/$(1).*.sdc) $(wildcard constraints/ocv.sdc)
+
+view_prefix = $(BUILD)/$(1)/views/$(1)
+BLOCK_VIEWS := $(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)).lef \
+  $(foreach corner,$(PNR_CORNERS),$(call view_prefix,$(block))_$(corner).lib))
+
+stage_env = BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+  BLOCKS="$(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)))"
+
+define check_runner
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tool settings first" >&2; exit 1; }
+endef
+
+define update_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+# $(1) level, $(2) stage, $(3) inputs besides the scripts
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: flow/$(1)/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(update_inputs)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	$$(check_runner)
+	$(call stage_env,$(1)) $$(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),floorplan,$(NETLIST_$(level)))))
+$(eval $(call stage_rules,afd_top,floorplan,$(NETLIST_afd_top) $(BLOCK_VIEWS)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,$(BUILD)/$(level)/floorplan.odb)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/pdn.odb $(call sdc_inputs,$(level)))))
+$(eval $(call stage_rules,afd_top,place,$(BUILD)/afd_top/pdn.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
+
+# PARTITION VIEWS
+# LEF from the slow-corner session, Liberty one corner a session.
+define view_rules
+$(call view_prefix,$(1))_$(2).inputs: flow/common/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/place.odb $(call sdc_inputs,$(1)) FORCE
+	$$(update_inputs)
+
+$(call view_prefix,$(1))_$(2).lib: $(call view_prefix,$(1))_$(2).inputs
+	$$(check_runner)
+	CORNER=$(2) $(call stage_env,$(1)) $$(PNR) flow/common/abstract.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/views/$(2).log; exit 1; }
+endef
+
+$(foreach level,$(PNR_PARTITIONS),$(foreach corner,$(PNR_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call view_prefix,$(level)).lef: $(call view_prefix,$(level))_SS.lib))
+
+.PHONY: $(addprefix views-,$(PNR_PARTITIONS))
+$(foreach level,$(PNR_PARTITIONS),$(eval views-$(level): $(call view_prefix,$(level)).lef \
+  $(foreach corner,$(PNR_CORNERS),$(call view_prefix,$(level))_$(corner).lib)))
+
+# PICTURES
+define picture_rules
+$(BUILD)/$(1)/$(1)_place.png: flow/common/picture.tcl $(BUILD)/$(1)/place.odb
+	BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen \
+	  BLOCKS="$(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)))" \
+	  $(IMAGER) flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call picture_rules,$(level))))
+
+.PHONY: $(addprefix pnr-,$(PNR_LEVELS)) pnr
+$(foreach level,$(PNR_PARTITIONS),$(eval pnr-$(level): place-$(level) views-$(level) $(BUILD)/$(level)/$(level)_place.png))
+pnr-afd_top: place-afd_top $(BUILD)/afd_top/afd_top_place.png
+pnr: $(addprefix pnr-,$(PNR_LEVELS))
