@@ -271,7 +271,9 @@ Per-queue state
 
 Each of the ``QUEUES_PER_PORT`` queues has its fair share (24 bits, reset to
 2^24 - 1 so that nothing drops before the first broadcast), and PACKETS and
-DROPS counters, which count in stage 14. A broadcast writes the share two
+DROPS counters, which count in stage 14. PACKETS counts every verdict of an
+in-range queue, protocol errors and sweep bypasses included. A descriptor
+can count in both PROTOCOL_ERRORS and QUEUE_ERRORS. A broadcast writes the share two
 cycles after it leaves the top's spine register.
 
 Fair-share partition
@@ -300,9 +302,271 @@ A pass ends well before the same queue is read again, so the engine has no
 read-after-write hazard of its own.
 
 After reset the engine writes {2^24 - 1, 0, 0} to all 64 words, then starts
-its pass timer. Register accesses, loop-state accesses among them, are served
-in the gap between passes, and all registers the loop reads are copied at
-the pass start.
+its pass timer, which runs on whether passes are enabled or not. Register
+accesses, loop-state accesses among them, are served only in the gap between
+passes, so a pass always runs on one set of values. LOOP_CYCLES and the
+enable bit are sampled at the pass start.
+
+Floorplan
+---------
+
+The die holds two rows of port partitions around a horizontal spine. The
+north row (``u_port0``, ``u_port1``) is placed R0 and the south row
+(``u_port2``, ``u_port3``) MX, so every port faces the spine with its pin
+edge. ``u_fair`` sits in the middle of the spine, and the top's own cells
+fill the spine and the channels. Every outline and origin lies on the
+routing grid, so that the top's wires meet the partitions' pins and free
+tracks: widths and x origins are multiples of 0.048 um (M5), y origins of
+R0 copies are multiples of 0.064 um (M6), and each partition height is
+0.032 modulo 0.064, which puts the M6 tracks of an MX copy on the top's grid
+too. The floorplan scripts check all three and stop otherwise.
+
+Outlines
+~~~~~~~~
+
+A partition's outline follows from its netlist after the scan flops are
+swapped in. The core is (cell area + macro area) / 0.54, the die adds
+1.08 um (four rows) on every side, and the die has the planned aspect
+ratio. The width is then rounded up to the M5 pitch, the height to the next
+mirror-safe value, and the core down to whole sites and rows. The scripts
+redo this for every netlist, so the figures below move with the RTL; they
+are from the netlists with ``QUEUES_PER_PORT`` = 16 (13,833 and 15,851
+cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells + macros (um2)
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - ``afd_port``
+     - 2,211.7 + 4 x 702.2
+     - 120.816 x 80.544
+     - 118.638 x 78.300
+     - 54.0 %
+   * - ``afd_fair``
+     - 2,599.8 + 234.1
+     - 105.696 x 52.896
+     - 103.518 x 50.490
+     - 54.2 %
+   * - ``afd_top``
+     - 
+     - 253.632 x 237.984
+     - same as the die
+     - 
+
+The top is derived from the partitions' abstracts:
+
+- Width: 2 x 120.816 + 12.000 = 253.632 um. The east column starts at
+  x = 120.816 + 12.000 = 132.816 um, a multiple of 0.048 um.
+- Height: the south row stands on y = 0 (MX, 0 + 80.544 = 0.032 modulo
+  0.064). The spine gaps above and below ``u_fair`` are the largest values
+  up to 12 um that keep the next origin on the M6 grid, 12.000 um each.
+  ``u_fair`` is then at y = 92.544 um and the north row at
+  y = 92.544 + 52.896 + 12.000 = 157.440 um (2,460 M6 pitches), so the die
+  is 157.440 + 80.544 = 237.984 um tall.
+- ``u_fair`` is centred: x = 73.968 um, leaving 73.968 um of spine on each
+  side for the intake (west) and the verdict logic (east).
+
+Channels are 12.000 um between the columns and 12.000 um between
+``u_fair`` and the rows. Placement blockages cover the five partitions, and
+the rows are cut 1 um around them.
+
+Inside ``afd_port`` the four SRAMs stand under the north edge in two
+mirrored pairs, FN at the west end of a pair and N at its east end, so each
+pair's pins face a 25.84 um channel for the compare and update logic. The
+two middle SRAMs stand back to back at the centre line, and the outer ones
+flush with the core. ``afd_fair`` has its register file in the south-west
+corner, flipped so that its pins face east into the loop datapath.
+
+Pins
+~~~~
+
+Partition pins are on M5 on the M5 track grid; the top's pins use M4 and M6
+on the west and east edges, and M5 and M7 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Placement
+   * - ``afd_port``
+     - south
+     - 305
+     - ``in_*`` (168) from 2 to 44 % of the width, ``fs_*`` (29) to 49 %,
+       ``clk`` at the centre, ``rst_n`` and scan (9) to 55 %, ``cfg_*``
+       (79) to 84 %, ``out_*`` (18) from 86 to 98 %
+   * - ``afd_fair``
+     - north
+     - 108
+     - ``dep*`` over 4 to 96 %
+   * - ``afd_fair``
+     - south
+     - 121
+     - ``fs_*`` (31) from 14 to 44 %, reset and scan (9), ``clk`` at the
+       centre, ``cfg_*`` (79) from 52 to 96 %
+   * - ``afd_top``
+     - west
+     - 556
+     - ``dsc*`` in the spine band, y = 81.5 to 156.4 um
+   * - ``afd_top``
+     - east
+     - 72
+     - ``vrd*`` in the same band
+   * - ``afd_top``
+     - north
+     - 108
+     - ``dep*`` in the north channel, x = 121.3 to 132.3 um
+   * - ``afd_top``
+     - south
+     - 120
+     - register port (83), clocks, resets and scan (37) in the south
+       channel
+
+The west band is 74.9 um long and holds 780 M4 and 585 M6 places at two
+tracks apart, so 556 pins fit with room to spare. The 11 um channel
+openings hold 114 M5 and 85 M7 places, which is enough for 108 and 120
+pins.
+
+Track reservation and straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition straps repeat every 5.376 um, which is 112 M5 pitches and 84
+M6 pitches. Each period starts with a band of 15 M6 tracks that holds a
+strap pair (0.288 um wide, 0.096 um apart, centred on band tracks 4 and 10).
+A 0.288 um strap blocks three tracks on each side because wide metal needs
+0.072 um of spacing, so the pair fills tracks 1 to 13 of the band. Of the
+69 tracks outside the band, every third (band start + 3n + 1) belongs to the
+top: 23 tracks a period, 4.3 tracks a micron, and 344 over each port copy.
+The partitions have no M6 track on those positions, so their router cannot
+use them. The band position, the period and the rule stand in one Tcl file
+that both levels read, and the top converts the reserved tracks of each copy
+into its own frame (mirrored for MX).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Width / spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - all
+     - 0.018 rails
+     - 0.54
+   * - M5
+     - all
+     - 0.12 / 0.072
+     - 5.376
+   * - M6
+     - all, supply pins of the partitions
+     - 0.288 / 0.096
+     - 5.376
+   * - M7
+     - top, over everything
+     - 0.544 / 0.096
+     - 10.752
+   * - M8
+     - top
+     - 1.6 / 1.6
+     - 20, and 10 over the 44 um SRAM bands at the north and south edges
+   * - M9
+     - top, supply pins
+     - 1.6 / 1.6
+     - 10
+
+The M7 pairs take 21 of every 168 M7 tracks (12.5 %), and land on the
+partitions' M6 straps with 28-cut vias at a 0.078 um cut pitch.
+
+IR drop
+~~~~~~~
+
+We estimate at 0.7 V with sheet resistances from the kit's RC values (M1
+1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 and M9 0.4 ohm/square, 11.8 ohm a
+V4 or V5 cut, 8.2 ohm a V6 cut). The budgets are 3.5 mV inside a partition
+(0.5 %) and 17.5 mV for the top (2.5 %).
+
+Inside a port partition, fed over its M6 straps:
+
+- Logic at 2 W/mm2: the rails between M5 straps drop 0.08 mV and the M5
+  straps between M6 pairs 0.21 mV.
+- Each SRAM draws 5.0 mA. Its current passes about 48 V5 cuts (0.25 ohm,
+  1.2 mV), three M5 straps over the macro (0.55 mV) and about 320 V4 cuts
+  (0.2 mV), about 2.0 mV (0.3 %) in all.
+
+In the top:
+
+- Mesh: a net's M8 and M9 pairs act as a sheet of R x pitch / width, 2.5
+  ohm/square on M9 and 5 (2.5 over the SRAM bands) on M8. A bump's drop is
+  about I R / 2 pi x ln(a / (sqrt(pi) r0)) with a = 50 um between a rail's
+  bumps and r0 = 8 um for the 16 um pad, a log term of 1.26.
+- Spine at 1.6 W/mm2: 5.7 mA a bump, 4.1 mV in the mesh and 0.9 mV on M7
+  between M8 pairs, about 5 mV (0.7 %).
+- SRAM rows along the north and south edges: 9 mW (12.9 mA) a bump with no
+  neighbour outside, counted as a half plane, 12.9 mV in the mesh, then
+  0.56 mV on M7, 0.1 mV in the V6 vias and 0.59 mV on the partitions' M6
+  between M7 pairs, about 14.2 mV (2.0 %).
+
+With M8 left at 20 um over the SRAM bands the edge estimate rises to about
+21 mV (3.0 %), over the budget, which is why the mesh is denser there.
+These figures are estimates; the analysis with the macro powers and the bump
+feed points decides.
+
+Clocks and budgets
+------------------
+
+``clk`` runs at 0.840 ns, twice the minimum-size packet rate of a 400GbE port,
+and ``mgmt_clk`` at 4.0 ns, asynchronous to it. In shift mode both run at
+10 ns with ``scan_en`` high. Uncertainty is 25 ps for setup and 8 ps for hold
+on every clock, and 5% on-chip variation is applied early and late to cells
+and nets.
+
+``clk`` enters on the south edge, climbs the channel between ``u_port2`` and
+``u_port3`` and runs along the spine channels to the partitions' clock pins
+and the top's registers. Every sink gets about 450 ps of insertion delay at
+SS against the limit of 595 ps, and the skew over all sinks, measured flat,
+must stay within 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latency inside the level
+     - Clock pin reached at
+   * - ``afd_port``
+     - 200 ps, SRAM clock pins on the register tree
+     - 250 ps
+   * - ``afd_fair``
+     - 170 ps
+     - 280 ps
+   * - ``afd_top`` registers
+     -
+     - 450 ps
+
+Every partition port is registered next to its pin. Partition inputs take
+an input delay of at most 0.55 T (462 ps) and at least -40 ps, which leaves
+40 ps of latency mismatch at the fast corner for the receiving partition to
+repair locally. Partition outputs take an output delay of at most 0.55 T and
+at least 0. All port delays, at both levels, count from the mean clock
+arrival at the level's own registers, so the budgets follow the built tree
+at every corner. The partitions' timing views are written from constraints
+without a driving cell, one corner per session.
+
+Scan
+----
+
+All flops except the reset synchronizers become scan flops after the
+floorplan. Each partition has four chains, stitched by location after the
+first global placement. The top stitches the partition segments and its own
+flops into 16 chains of at most 3,000 flops: chains 0 to 14 on ``clk`` and
+chain 15 on ``mgmt_clk``, so no chain crosses a clock domain and no lockup
+latch is needed. ``scan_en`` drives a buffer tree and is never registered.
+Scan ports stand in the RTL at every level with their outputs tied low until
+the flow stitches them.
 
 Latency
 -------

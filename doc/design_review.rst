@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second review of the plan
+followed with six more cases. Each row gives the failing case, its severity,
+the fix now in the plan or the interface document, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - ``mgmt_rst_n`` pulses while a loop-state write waits for the gap. The
+       core finishes the write later and raises the acknowledge, which the
+       management side takes for its next access, so that access is lost.
+     - high
+     - The core acknowledges only while the request is still high. A busy
+       level goes back with the acknowledge, and the management side
+       raises a request only while it sees both low.
+     - ``reset_mgmt``: mgmt_rst_n in the middle of a loop-state write, then
+       an access in the first cycle after the release
+   * - 2
+     - ``rst_n`` asserts while the core holds the acknowledge of a read. The
+       acknowledge clears, ``reg_ack`` pulses with 0, and the read is served
+       again after the reset and acknowledged to the next request.
+     - high
+     - The acknowledge level and its read data are cleared by ``rst_n`` only
+       while the synchronized request is low.
+     - ``reset_core``: rst_n in the acknowledge window of a read, then a
+       second access at once
+   * - 3
+     - A sampled insert picks stale way 2. The scrubber reads the set
+       between the descriptor's read and write and writes the way invalid
+       after the descriptor's write, so the new entry is lost.
+     - high
+     - The scrubber skips a set held by a descriptor in stages 2 to 5, and
+       drops its write if a descriptor reads or writes the set in between.
+     - ``scrub``: inserts and a hit at lag 23 across a tick against the
+       scrubber, checked by the model
+   * - 4
+     - At line rate every SRAM edge is taken, so the scrubber never runs,
+       and an idle flow's 8-bit epoch wraps to lag 0 with its old count.
+     - high
+     - 12-bit epoch and 27-bit tag, one scrubber per way in that SRAM's
+       idle cycles, a hash-chosen start way, posted writes dropped when the
+       next descriptor writes the merged word.
+     - ``workload`` and ``scrub``: an idle flow left over 24 epochs comes
+       back as a miss; SCRUB_POSITION is read back
+   * - 5
+     - One LFSR step per descriptor makes successive 16-bit draws share 15
+       bits, so a drop at probability 0.25 is followed by another at 0.5.
+     - medium
+     - Leap-forward networks advance each LFSR 16 steps per descriptor, and
+       the sample and drop LFSRs use different polynomials.
+     - ``workload``: drop rate after a drop against the unconditional rate;
+       the model matches every draw
+   * - 6
+     - A seed write of 0 stops an LFSR at zero, so the drop draw is always
+       0 and a flow at four times its share is never dropped.
+     - medium
+     - Seed writes of 0 are ignored.
+     - ``seeds``: a write of 0 to every seed, read-back and drops unchanged
+   * - 7
+     - ``scan_en`` registered at its pin becomes a scan flop and shifts a 0
+       into its own enable in the second shift cycle.
+     - medium
+     - Clocks, resets and scan ports are exempt from the pin-register rule;
+       ``scan_en`` drives a buffer tree.
+     - the scan shift simulation through every chain
+   * - 8
+     - The east column, the north row and the mirrored south row lie off
+       the M5 and M6 grids, and the M6 strap pairs cover reserved tracks.
+     - medium
+     - Outlines and origins in steps of the pitches, strap pairs on a
+       5.376 um pitch, reserved tracks defined in one file for both levels.
+     - the floorplan check in CI; the top's first global route
+   * - 9
+     - The SRAM rows at the north and south edges draw about 4 W/mm2, and a
+       bump there uses up the top's 2.5% IR share.
+     - medium
+     - A denser M8 and M9 mesh over those rows.
+     - the first ``ir`` check of the top with the macro powers and the bump
+       feed points
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 10
+     - Port budgets taken from the ``clk`` pin leave a verdict register
+       clocked at 450 ps no time to meet its 420 ps output delay, and give
+       every input 450 ps of hold to repair.
+     - high
+     - Every level's port delays count from the mean clock arrival at its
+       registers (``at_mean_arrival``). That latency is stated in the
+       integration notes as binding on the neighbouring blocks.
+     - sign-off ``sdc`` and ``clocks`` checks; the integration notes
+   * - 11
+     - A loop-state read waits for the gap when ``rst_n`` asserts. Busy
+       stays high while the request is high, the access is lost, and the
+       register port hangs.
+     - high
+     - ``rst_n`` always clears busy and the access in flight; only a raised
+       acknowledge and its data survive. After the reset a request that is
+       high without an acknowledge is started.
+     - ``reset_core``: rst_n during a loop-state read that waits for the gap
+   * - 12
+     - A flow at line rate keeps its set in stages 2 to 5, so the scrubber
+       skips the set for ever and a dead entry in another way of that set
+       wraps to lag 0 after 4,096 epochs.
+     - high
+     - Every descriptor that touches the table also writes invalid to the
+       other ways of its set that are stale, in its write cycle.
+     - ``scrub``: an idle flow in the set of a line-rate flow comes back as
+       a miss
+   * - 13
+     - The reset synchronizer's output falls asynchronously into
+       synchronous logic, on paths that timing does not check.
+     - medium
+     - ``afd_reset_sync`` follows its two cleared flops with two plain
+       flops, so the reset asserts and releases on a clock edge and every
+       reset path is timed.
+     - sign-off ``crossings`` and ``slack``; ``reset_core``
+   * - 14
+     - The scrubbers learn the epoch only from the descriptor, so on an
+       idle port the epoch freezes and nothing becomes stale.
+     - high
+     - ``in_epoch`` is valid in every cycle, and the port partition
+       registers it without an enable.
+     - ``scrub``: an idle port across more than 24 epochs, then the old flow
+       returns as a miss
+   * - 15
+     - A matching tag in a stale way either hits or misses depending on
+       whether the scrubber reached it, so verdicts depend on the scrubber.
+     - medium
+     - A hit needs a valid way, an equal tag and a lag below 24. A stale
+       way is treated exactly as an invalid one.
+     - ``insert``: a stale tag never hits; the model has no scrubber
