@@ -1,0 +1,46 @@
+# LAYOUT CHECKS
+# Floorplan, scan and target figures of each level, on its final layout once
+# there is one and on the placed layout before that.
+BUILD ?= build
+CHECK_LEVELS := afd_port afd_fair afd_top
+CHECK_DIR := $(BUILD)/checks
+CHECK_PYTHON ?= python3
+CHECK_STA ?= sta -no_init -no_splash -exit
+CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
+
+check_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def)
+check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(CHECK_DIR)/$(1)/place.v)
+check_spef = $(wildcard $(BUILD)/$(1)/final.spef)
+
+.PHONY: checks check-cases $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-targets-,$(CHECK_LEVELS))
+
+checks: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-targets-,$(CHECK_LEVELS))
+
+$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
+	$(CHECK_PYTHON) scripts/check_floorplan.py $* --def $(call check_def,$*) --build $(BUILD)
+
+check-targets-afd_port check-targets-afd_fair: check-targets-%:
+	$(CHECK_PYTHON) scripts/check_targets.py $* --def $(call check_def,$*) --build $(BUILD)
+
+# Insertion delay and skew are measured flat, with every partition copy under
+# the top, so they belong to the top's target check.
+check-targets-afd_top: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	@status=0; \
+	$(CHECK_PYTHON) scripts/check_targets.py afd_top --def $(call check_def,afd_top) --build $(BUILD) || status=1; \
+	PORT_NETLIST=$(call check_netlist,afd_port) FAIR_NETLIST=$(call check_netlist,afd_fair) \
+	  TOP_NETLIST=$(call check_netlist,afd_top) PORT_SPEF=$(call check_spef,afd_port) \
+	  FAIR_SPEF=$(call check_spef,afd_fair) TOP_SPEF=$(call check_spef,afd_top) \
+	  SDC=constraints/afd_top.func.sdc \
+	  $(CHECK_STA) scripts/clock_latency.tcl > $(CHECK_DIR)/clock_latency.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|FIGURE|Error)' $(CHECK_DIR)/clock_latency.log || status=1; \
+	exit $$status
+
+# netlists written from the placed layouts, until the router writes its own
+$(CHECK_DIR)/%/place.v: $(BUILD)/%/place.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* DEF=$< NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || \
+	  { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+# Every check must fail on its bad input.
+check-cases:
+	BUILD=$(BUILD) $(CHECK_PYTHON) tests/cases/bad_layouts.py
