@@ -17,12 +17,13 @@ ASAP7_LEF = $(ASAP7)/lef
 # limit of 28%.
 SYNTH_VT ?= LVT RVT
 
-SS_LIBERTY = $(foreach vt,$(SYNTH_VT), \
+ss_liberty = $(foreach vt,$(1), \
 	$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SS_LIBERTY = $(call ss_liberty,$(SYNTH_VT))
 MACRO_LIBERTY = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
 SYNTH_LEF_FILES = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
@@ -75,18 +76,31 @@ EQUIV_CLOCKS_afd_top = clk mgmt_clk
 EQUIV_CLOCKS_afd_port = clk
 EQUIV_CLOCKS_afd_fair = clk
 
+# Placement may size cells to any threshold flavour, so the placed netlist is read with all three.
+PLACED_LIBERTY = $(call ss_liberty,LVT RVT SLVT) $(MACRO_LIBERTY)
+
+# $(1) level, $(2) job folder, $(3) netlist, $(4) outputs that the netlist lacks, $(5) liberty
+define equiv_job
+	rm -rf build/$(1)/$(2)
+	mkdir -p build/$(1)/$(2)/in
+	cp $(3) build/$(1)/$(2)/in/$(1).v
+	cp -r build/$(1)/synth/stages build/$(1)/$(2)/in/
+	$(SYNTH) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) \
+		$(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
+		--threads $(THREADS) -o build/$(1)/$(2)/in/reference.v --findings build/$(1)/$(2)/in/reference.findings \
+		$(RTL_$(1)) > build/$(1)/$(2)/reference.log 2>&1 || { tail -20 build/$(1)/$(2)/reference.log; exit 1; }
+	tools/eqcheck_job.sh $(1) "$(EQUIV_CLOCKS_$(1))" $(EQUIV_BUDGET_S) $(THREADS) "$(5)" > build/$(1)/$(2)/job.yaml
+	cd $$(readlink -f build/$(1)/$(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; tail -15 equiv.log; exit $$status
+endef
+
+# The placed netlist has its scan chains stitched: the copy it is compared as lacks the scan outputs, and the
+# job holds scan_en low.
 define equiv_level
 equiv-$(1): build/$(1)/synth/$(1).v
-	rm -rf build/$(1)/equiv
-	mkdir -p build/$(1)/equiv/in
-	cp -r build/$(1)/synth/$(1).v build/$(1)/synth/stages build/$(1)/equiv/in/
-	$$(SYNTH) ref --top $(1) $$(foreach lib,$$(SS_LIBERTY) $$(MACRO_LIBERTY),--lib $$(lib)) \
-		$$(foreach box,$$(SYNTH_BLACKBOXES_$(1)),--blackbox $$(box)) --threads $$(THREADS) \
-		-o build/$(1)/equiv/in/reference.v --findings build/$(1)/equiv/in/reference.findings \
-		$$(RTL_$(1)) > build/$(1)/equiv/reference.log 2>&1 || { tail -20 build/$(1)/equiv/reference.log; exit 1; }
-	tools/eqcheck_job.sh $(1) "$$(EQUIV_CLOCKS_$(1))" $$(EQUIV_BUDGET_S) $$(THREADS) \
-		"$$(SS_LIBERTY) $$(MACRO_LIBERTY)" > build/$(1)/equiv/job.yaml
-	cd $$$$(readlink -f build/$(1)/equiv) && $$(EQUIV) --config job.yaml > equiv.log 2>&1; \
-		status=$$$$?; tail -15 equiv.log; exit $$$$status
+	$$(call equiv_job,$(1),equiv,build/$(1)/synth/$(1).v,,$$(SS_LIBERTY) $$(MACRO_LIBERTY))
+
+equiv-place-$(1): build/$(1)/place.compare.v build/$(1)/synth/$(1).v
+	$$(call equiv_job,$(1),equiv_place,build/$(1)/place.compare.v,$$(EQUIV_SCAN_PORTS),$$(PLACED_LIBERTY))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
