@@ -12,6 +12,8 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/gate.mk
+-include scripts/checks.mk
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, never for a date alone. The stamp
@@ -37,3 +39,14 @@ early: $(addprefix early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/synth/$(level).v))
 $(addprefix early-,$(LEVELS)): early-%:
 	signoff run signoff/$*.toml --early $(call early_input,$*)
+
+# PLACED NETLIST
+# The netlist of the placed database, and a copy without the scan outputs for the equivalence check.
+EQUIV_SCAN_PORTS = scan_out
+
+build/%/place.v build/%/place.compare.v: build/%/place.odb flow/common/netlist.tcl
+	NETLIST_DB=build/$*/place.odb NETLIST_OUT=build/$*/place.v NETLIST_COMPARE_OUT=build/$*/place.compare.v \
+	NETLIST_REMOVE_PORTS="$(EQUIV_SCAN_PORTS)" $(PNR) flow/common/netlist.tcl > build/$*/netlist.log 2>&1 || \
+	  { tail -n 20 build/$*/netlist.log; exit 1; }
+
+include ci.mk
