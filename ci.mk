@@ -56,7 +56,7 @@ $(foreach level,afd_fair afd_top,$(eval $(call ci_step,early-$(level),synth-$(le
 
 # FLOORPLAN CHECK
 # The target comes from the project's own checks; without it the step fails.
-$(eval $(call ci_step,check-floorplan-afd_port,place-afd_port,$$(MAKE) --no-print-directory check-floorplan-afd_port))
+$(eval $(call ci_step,check-floorplan-afd_port,place-afd_port,$$(MAKE) --no-print-directory check-floorplan-afd_port CHECK_STAGE=place))
 
 .PHONY: ci ci-steps
 ci-steps: $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result)

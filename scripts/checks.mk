@@ -8,7 +8,9 @@ CHECK_PYTHON ?= python3
 CHECK_STA ?= sta -no_init -no_splash -exit
 CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
 
-check_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def)
+# CHECK_STAGE=place holds the check to the placed layout even where a routed one exists, as CI does.
+CHECK_STAGE ?=
+check_def = $(if $(CHECK_STAGE),$(BUILD)/$(1)/$(CHECK_STAGE).def,$(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def))
 check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(CHECK_DIR)/$(1)/place.v)
 check_spef = $(wildcard $(BUILD)/$(1)/final.spef)
 
