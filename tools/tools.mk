@@ -66,7 +66,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 # SIMULATION
+# {top} and {files} are filled in by the caller. Gate-level runs take the kit's cell models without their
+# timing checks and path delays.
 SIM_RUN = $(SIM) sim
+SIM_COMMAND = $(SIM_RUN) --timescale 1ns/1ps --threads $(THREADS) --top {top} -f {files}
+SIM_GATE_COMMAND = $(SIM_RUN) -nospecify --timescale 1ns/1ps --threads $(THREADS) --top {top} -f {files}
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so each job runs in the real folder
