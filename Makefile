@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/gate.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, never for a date alone. The stamp
