@@ -381,11 +381,16 @@ Resets
 ------
 
 ``rst_n`` resets the core domain, and ``mgmt_rst_n`` the management side of
-the register port. Both are asynchronous at the pins and released
-synchronously inside.
+the register port. Both are asynchronous at the pins, and each passes two
+cleared flops and two plain flops before it reaches the logic, so it both
+asserts and releases on a clock edge. If a reset is first sampled low at
+edge a of its clock, the logic behind it is in reset from edge a + 2 until
+its release. Outputs in cycles a and a + 1 are still those of normal
+operation: a verdict due in those cycles leaves, and a ``reg_ack`` in those
+management cycles completes its access.
 
-``rst_n`` alone: no descriptor is accepted and no verdict leaves while it is
-low, and the descriptors in the pipeline are lost. All configuration
+``rst_n`` alone: from cycle a + 2 no descriptor is accepted and no verdict
+leaves until the release, and the descriptors in the pipeline are lost. All configuration
 registers return to their reset values and all counters clear. After the
 release every port partition clears its flow table (the sweep) and the
 fair-share partition initialises its loop state, as the table above gives. A
@@ -396,8 +401,8 @@ the release, unless its acknowledge had already been raised, in which case
 the acknowledge and its read data stand until the request falls, and the
 access is not repeated.
 
-``mgmt_rst_n`` alone: the management side returns to idle, ``reg_ack`` stays
-low and requests are ignored while it is low. An access that was in
+``mgmt_rst_n`` alone: the management side returns to idle, and from cycle
+a + 2 until the release ``reg_ack`` stays low and requests are ignored. An access that was in
 progress completes in the core domain and may or may not take effect, but it
 is never acknowledged. The first request after the release waits until the
 core domain has finished that access, and is then served with its own data.
