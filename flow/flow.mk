@@ -58,10 +58,16 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,$(BUILD)/$(
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/pdn.odb $(call sdc_inputs,$(level)))))
 $(eval $(call stage_rules,afd_top,place,$(BUILD)/afd_top/pdn.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
 
+# Partitions go on from placement to the routed database.
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place.odb $(call sdc_inputs,$(level)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts.odb $(call sdc_inputs,$(level)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt.odb $(call sdc_inputs,$(level)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),final,$(BUILD)/$(level)/route.odb $(call sdc_inputs,$(level)))))
+
 # PARTITION VIEWS
 # LEF from the slow-corner session, Liberty one corner a session.
 define view_rules
-$(call view_prefix,$(1))_$(2).inputs: flow/common/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/place.odb $(call sdc_inputs,$(1)) FORCE
+$(call view_prefix,$(1))_$(2).inputs: flow/common/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb $(call sdc_inputs,$(1)) FORCE
 	$$(update_inputs)
 
 $(call view_prefix,$(1))_$(2).lib: $(call view_prefix,$(1))_$(2).inputs
@@ -78,17 +84,41 @@ $(foreach level,$(PNR_PARTITIONS),$(eval views-$(level): $(call view_prefix,$(le
   $(foreach corner,$(PNR_CORNERS),$(call view_prefix,$(level))_$(corner).lib)))
 
 # PICTURES
+# $(1) level, $(2) stage
 define picture_rules
-$(BUILD)/$(1)/$(1)_place.png: flow/common/picture.tcl $(BUILD)/$(1)/place.odb
-	BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen \
+$(BUILD)/$(1)/$(1)_$(2).png: flow/common/picture.tcl $(BUILD)/$(1)/$(2).odb
+	BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
 	  BLOCKS="$(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)))" \
-	  $(IMAGER) flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
-	  { tail -n 30 $(BUILD)/$(1)/picture.log; exit 1; }
+	  $(IMAGER) flow/common/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
 endef
 
-$(foreach level,$(PNR_LEVELS),$(eval $(call picture_rules,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call picture_rules,$(level),place)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call picture_rules,$(level),final)))
+
+# PARTITION GDS
+# The SRAM and register file models have no layout and stay empty cells.
+PARTITION_KIT = $(FLOW_HOME)/platforms/asap7
+PARTITION_LEFS = $(PARTITION_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PARTITION_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PARTITION_KIT)/lef/fakeram_256x64.lef $(PARTITION_KIT)/lef/fakeregfile_64x64.lef
+PARTITION_CELL_GDS = $(foreach vt,R L SL,$(PARTITION_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(PYTHON_EXE)
+
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/stream_gds.py
+	$$(GDS_PYTHON) flow/common/stream_gds.py --def $(BUILD)/$(1)/final.def --tech $(PARTITION_KIT)/KLayout/asap7.lyt \
+	  $(foreach file,$(PARTITION_LEFS),--lef $(file)) $(foreach file,$(PARTITION_CELL_GDS),--cells $(file)) \
+	  --allow-empty '^fake' --copy-pins --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call gds_rules,$(level))))
 
 .PHONY: $(addprefix pnr-,$(PNR_LEVELS)) pnr
-$(foreach level,$(PNR_PARTITIONS),$(eval pnr-$(level): place-$(level) views-$(level) $(BUILD)/$(level)/$(level)_place.png))
+$(foreach level,$(PNR_PARTITIONS),$(eval pnr-$(level): final-$(level) views-$(level) gds-$(level) \
+  $(BUILD)/$(level)/$(level)_place.png $(BUILD)/$(level)/$(level)_final.png))
 pnr-afd_top: place-afd_top $(BUILD)/afd_top/afd_top_place.png
 pnr: $(addprefix pnr-,$(PNR_LEVELS))

@@ -5,3 +5,21 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,2026-12-20,afd_port,place,-27.1,-134.4,,,,,scan flops in; repair limited to LVT and RVT
 002,2026-12-20,afd_fair,place,+38.7,0,,,,,scan flops in
 002,2026-12-20,afd_top,place,+47.3,0,,,,,partitions as placement-level views without their clock latency
+003,2026-12-20,afd_port,place,+51.4,0,-21.5,,,5150.0,port buffers and setup repair at placement; LVT and RVT only; hold before the tree
+003,2026-12-20,afd_fair,place,+52.3,0,-21.3,,,2962.0,port buffers and setup repair at placement; LVT and RVT only; hold before the tree
+004,2026-12-20,afd_port,cts,+19.0,0,+15.0,,,5309.2,macro clock pins on the register tree; root delay to 197 ps; 1419 hold buffers (4.6% of cell area)
+004,2026-12-20,afd_fair,cts,+14.4,0,+15.1,,,3060.3,register file clock pins on the register tree; root delay to 175 ps; 941 hold buffers (2.8%)
+005,2026-12-20,afd_port,grt,+15.7,0,+13.4,0,,5317.2,no overflow after the first pass (3 tracks on 2 edges before)
+005,2026-12-20,afd_port,route,,,,,8060,,supply nets marked as clock by the root-delay step; router's final check failed on the rail vias
+005,2026-12-20,afd_port,final,+19.2,0,+12.0,0,0,5317.2,supply nets left as they were; routed and filled; no signal on the top's M6 tracks
+005,2026-12-20,afd_fair,grt,+24.3,0,+14.8,0,,3059.1,no overflow after the first pass (4 tracks on 4 edges before)
+005,2026-12-20,afd_fair,final,+29.2,0,+13.2,0,0,3059.1,routed and filled; no signal on the top's M6 tracks
+008,2026-12-20,afd_top,place,-141.0,-687.3,-5.8,,,,scan stitched at the top; seven chains ended on a partition segment far from scan_out; placement-level partition views
+008,2026-12-20,afd_top,place,+0.6,0,-5.8,,,,every chain ends on a flop next to the scan outputs; placement-level partition views
+009,2026-12-20,afd_top,cts,-152.1,-3354.2,-161.9,,,1972.7,own trunk on placement-level views: partition clock pins 634 to 1003 ps; test of the script only
+009,2026-12-20,afd_top,cts,-5.7,-5.7,+10.0,,,1807.3,routed partition views; pins 237 to 244 ps (afd_port) and 284 ps (afd_fair); top registers 465 ps mean; 1797 hold buffers (8.2%)
+010,2026-12-20,afd_top,grt,,,,fail,,,placement density 0.6; lower spine gap 138% full; incremental route after repair failed (GRT-0232)
+010,2026-12-20,afd_top,grt,+1.8,0,+6.7,0,,2153.9,routability-driven placement at density 0.45; 1988 hold buffers (7.7%)
+011,2026-12-20,afd_top,route,,,,0,668,,core equal to the die; pin vias met the rails and the first M5 strap; route stalled
+011,2026-12-20,afd_top,route,+32.5,0,+8.2,0,83,,core margin 1.08 um; markers at partition pins (merged abstract obstructions) and V6 cuts over the partitions; four shorts at u_fair
+011,2026-12-20,afd_top,route,+22.7,0,+6.4,0,28,,spine M6 straps moved off the pin edges; 11 pin markers, one short at u_fair, 17 grid markers over the partitions; extraction refused

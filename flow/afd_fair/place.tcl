@@ -13,13 +13,21 @@ global_placement -timing_driven -density 0.65
 # SCAN CHAINS
 scan_stitch [scan_flops] 4 scan_in\[%d\] scan_out\[%d\]
 
-# REPAIR AND LEGALIZE
+# PORT BUFFERS
+# Every switching port meets a buffer, so the pin register and its wire are
+# driven and loaded by known cells.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# REPAIR AND LEGALIZE
+# Setup is repaired with a margin for the clock tree and the routed wires.
 repair_design
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_stage_timing place
+report_stage_cells place
 
 save_stage place

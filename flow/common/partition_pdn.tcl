@@ -30,6 +30,26 @@ proc partition_grid {} {
     -halo {1.0 1.0 1.0 1.0}
   add_pdn_connect -grid macros -layers {M4 M5}
 
+  # REGISTER FILE STRAPS
+  # The register file is 8.4 um wide, so the core straps cross its M4 bars
+  # once a net and its 8 mW came in over one strap (1.75 % static drop). A
+  # grid of its own adds a pair of M5 straps every 1.152 um over it, joined
+  # to the M6 straps.
+  set register_files 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+      incr register_files
+    }
+  }
+  if {$register_files > 0} {
+    define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+      -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+      -pitch 1.152 -offset 0.4
+    add_pdn_connect -grid register_files -layers {M4 M5}
+    add_pdn_connect -grid register_files -layers {M5 M6}
+  }
+
   pdngen
   partition_grid_check
 }

@@ -6,7 +6,8 @@ foreach prefix $::env(BLOCKS) {
     read_lef $prefix.lef
   }
 }
-read_def $::env(BUILD_DIR)/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $::env(BUILD_DIR)/$stage.def
 set design [[ord::get_db_block] getName]
 
 # rails and the top's mesh hidden, so that the cells show
@@ -14,4 +15,4 @@ set hidden {}
 foreach layer {M1 M2 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(BUILD_DIR)/${design}_place.png
+save_image -resolution 0.1 {*}$hidden $::env(BUILD_DIR)/${design}_$stage.png

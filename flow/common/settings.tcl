@@ -33,6 +33,16 @@ proc read_libraries {{corner SS}} {
   }
 }
 
+# Slow and fast corners in one session, for repairs that must hold at both.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 proc read_physical {{extra_lefs {}}} {
   global tech_lef cell_lefs platform_dir macro_names
   read_lef $tech_lef
