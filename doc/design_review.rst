@@ -28,7 +28,7 @@ First review
      - The core acknowledges only while the request is still high. A busy
        level goes back with the acknowledge, and the management side
        raises a request only while it sees both low.
-     - ``reset_mgmt``: mgmt_rst_n in the middle of a loop-state write, then
+     - ``mgmt_reset``: mgmt_rst_n in the middle of a loop-state write, then
        an access in the first cycle after the release
    * - 2
      - ``rst_n`` asserts while the core holds the acknowledge of a read. The
@@ -37,7 +37,7 @@ First review
      - high
      - The acknowledge level and its read data are cleared by ``rst_n`` only
        while the synchronized request is low.
-     - ``reset_core``: rst_n in the acknowledge window of a read, then a
+     - ``core_reset``: rst_n in the acknowledge window of a read, then a
        second access at once
    * - 3
      - A sampled insert picks stale way 2. The scrubber reads the set
@@ -46,7 +46,7 @@ First review
      - high
      - The scrubber skips a set held by a descriptor in stages 2 to 5, and
        drops its write if a descriptor reads or writes the set in between.
-     - ``scrub``: inserts and a hit at lag 23 across a tick against the
+     - ``aging``: inserts and a hit at lag 23 across a tick against the
        scrubber, checked by the model
    * - 4
      - At line rate every SRAM edge is taken, so the scrubber never runs,
@@ -55,7 +55,7 @@ First review
      - 12-bit epoch and 27-bit tag, one scrubber per way in that SRAM's
        idle cycles, a hash-chosen start way, posted writes dropped when the
        next descriptor writes the merged word.
-     - ``workload`` and ``scrub``: an idle flow left over 24 epochs comes
+     - ``workload`` and ``aging``: an idle flow left over 24 epochs comes
        back as a miss; SCRUB_POSITION is read back
    * - 5
      - One LFSR step per descriptor makes successive 16-bit draws share 15
@@ -122,7 +122,7 @@ Second review
      - ``rst_n`` always clears busy and the access in flight; only a raised
        acknowledge and its data survive. After the reset a request that is
        high without an acknowledge is started.
-     - ``reset_core``: rst_n during a loop-state read that waits for the gap
+     - ``core_reset``: rst_n during a loop-state read that waits for the gap
    * - 12
      - A flow at line rate keeps its set in stages 2 to 5, so the scrubber
        skips the set for ever and a dead entry in another way of that set
@@ -130,7 +130,7 @@ Second review
      - high
      - Every descriptor that touches the table also writes invalid to the
        other ways of its set that are stale, in its write cycle.
-     - ``scrub``: an idle flow in the set of a line-rate flow comes back as
+     - ``aging``: an idle flow in the set of a line-rate flow comes back as
        a miss
    * - 13
      - The reset synchronizer's output falls asynchronously into
@@ -139,14 +139,14 @@ Second review
      - ``afd_reset_sync`` follows its two cleared flops with two plain
        flops, so the reset asserts and releases on a clock edge and every
        reset path is timed.
-     - sign-off ``crossings`` and ``slack``; ``reset_core``
+     - sign-off ``crossings`` and ``slack``; ``core_reset``
    * - 14
      - The scrubbers learn the epoch only from the descriptor, so on an
        idle port the epoch freezes and nothing becomes stale.
      - high
      - ``in_epoch`` is valid in every cycle, and the port partition
        registers it without an enable.
-     - ``scrub``: an idle port across more than 24 epochs, then the old flow
+     - ``aging``: an idle port across more than 24 epochs, then the old flow
        returns as a miss
    * - 15
      - A matching tag in a stale way either hits or misses depending on
@@ -154,4 +154,4 @@ Second review
      - medium
      - A hit needs a valid way, an equal tag and a lag below 24. A stale
        way is treated exactly as an invalid one.
-     - ``insert``: a stale tag never hits; the model has no scrubber
+     - ``aging``: a stale tag never hits; the model has no scrubber

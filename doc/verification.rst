@@ -1,0 +1,196 @@
+Verification
+============
+
+The top-level testbench ``afd_tb`` drives ``afd_top`` at its pins and checks
+it against a bit-exact reference model written from the interface document.
+The model (package ``afd_model_pkg``) holds the whole engine as the pins see
+it: the intake LFSRs with their 16-step draws, the epoch timer, the flow
+table of every port with lag, decay, staleness, insertion and invalidation,
+the divider and drop rule, the per-queue shares, the fair-share loop with its
+pass schedule, depth array and arithmetic, the share broadcast timing, and
+every register and counter.
+
+The table is modelled as if every descriptor wrote it at once. The interface
+promises exactly that for descriptors two or three cycles apart, and states
+that scrubbing never changes a verdict, so the model has no posted writes,
+forwarding or scrubber of its own. Any departure of the pipeline from the
+atomic table shows up as a wrong verdict.
+
+How the bench checks
+--------------------
+
+The model steps once per ``clk`` cycle with the pin values of that cycle.
+Every expected verdict carries its cycle, handle and drop bit, and the bench
+compares ``vrdP_valid``, ``vrdP_handle`` and ``vrdP_drop`` in every cycle
+after the first reset, so a missing, extra, late or wrong verdict fails at
+once. Unknown values on ``vrdP_valid`` and ``reg_ack`` fail too, which keeps
+the four-state run honest.
+
+Register reads are checked against the model as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register kind
+     - Check
+   * - counters, ``EPOCH``
+     - between the model's value at the request (counted at the verdict)
+       and at the acknowledge (counted at the descriptor); exact once the
+       traffic has stopped
+   * - loop registers (base 0x5000)
+     - equal to the model at the acknowledge, since the access is served
+       in the gap after the pass it was issued in
+   * - ``SCRUB_POSITION``
+     - 8 bits, and moving under traffic
+   * - all others
+     - equal to the model at the request or at the acknowledge
+
+The register host follows the protocol at its tightest: the next request
+starts in the cycle after ``reg_ack``, with ``reg_req`` held high across.
+Every ``reg_ack`` must answer exactly one request, and a write must return 0.
+
+Where the interface leaves the landing cycle of a write free, the bench
+makes it deterministic instead of weakening a check:
+
+- loop registers are issued at least 90 cycles before the next pass start
+  and must be acknowledged before it, so they land in the gap of the pass
+  in progress and the next pass uses them;
+- seeds and ``SAMPLE_PROBABILITY`` are written with every port idle;
+- ``EPOCH_CYCLES`` is written at least 200 cycles before the next tick.
+
+Two physical allowances are made. Verdicts due in the four cycles after
+``rst_n`` asserts may still leave (if they do, they must be right), because
+the reset reaches the verdict flops through the synchronizer. For the same
+reason an acknowledge already on its way may still pulse in the mgmt cycle
+in which ``mgmt_rst_n`` asserts, and in the next three.
+
+Runs
+----
+
+Each run starts with both resets low and releases them. Runs that need epoch
+ticks set ``EPOCH_CYCLES`` to 1,024. The figures are from Verilator on the
+full RTL. The eleven runs take 4.3 s together there, and all pass in both
+simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 18 8 8
+
+   * - Run
+     - Covers
+     - Review finding
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - four ports at line rate with elephants and mice, depth lanes on
+       every cycle, the loop running with nonzero gains and limits,
+       register reads under traffic, exact counters at the end. Prints
+       ``verdicts_per_kcycle`` (2,000), ``latency_cycles`` (18) and the
+       drop rate after a drop against the overall rate, and checks that
+       draws of 0xC000 or more follow each other one time in four
+     - 4, 5
+     - 14,800
+     - 0.4
+   * - ``forward``
+     - unsampled misses with ``SAMPLE_PROBABILITY`` at 0; five flows of one
+       set two cycles apart, four inserted and one finding the set full;
+       one set's flows at spacings of 2, 3 and 4 cycles; a flow on both
+       sides of a tick at spacings 2, 3 and 4; a fresh insert just before a
+       tick and hit just after it; sampled and unsampled misses at one half
+     -
+     - 6,800
+     - 0.2
+   * - ``aging``
+     - a counter saturating at 2^24 - 1 in epoch 0; four flows filling a
+       set, two kept alive and two left idle for exactly 24 epochs, then a
+       stale tag missing and new flows taking the stale ways and finding the
+       set full; the saturated flow back at lag 23, where one remaining byte
+       decides the drop; line-rate traffic on two ports, one flow of the
+       watched set at line rate on the third and an idle fourth port;
+       ``SCRUB_POSITION`` read every four epochs
+     - 3, 4, 12, 14, 15
+     - 31,500
+     - 0.9
+   * - ``sweep``
+     - descriptors from r + 1 with the watched flow placed on a sampled draw
+       at r + 256 (last bypass) or r + 257 (first table use); port
+       ``STATUS`` before and after the sweep; register accesses during it;
+       a second reset with traffic while ``rst_n`` is low and the first
+       descriptors at r + 2 and r + 4
+     - 13
+     - 6,000
+     - 0.2
+   * - ``errors``
+     - runs of back-to-back descriptors, errors that would have hit or
+       inserted, queues at or above ``QUEUES_PER_PORT`` where the build has
+       them, a descriptor that is both errors at once, random gaps with 15%
+       early descriptors, exact error counters
+     -
+     - 14,100
+     - 0.4
+   * - ``registers``
+     - reset values of the map, widths and lower limits, writes to read-only
+       and unmapped addresses and to aliases of mapped ones, unmapped
+       inactive queues, counters under traffic
+     -
+     - 14,500
+     - 0.3
+   * - ``depth``
+     - the share used from visit + 6 and the old one up to visit + 5 in both
+       directions; a report used from d + 4; two and four lanes on one queue
+       in one cycle; reports to inactive queues; both limits of the loop;
+       ``LOOP_CYCLES`` at its minimum and above 16 bits; a disabled loop
+       skipping its passes
+     -
+     - 12,200
+     - 0.4
+   * - ``seeds``
+     - writes of 0 to every seed (read-back and drops unchanged), new
+       seeds, the same seed written twice
+     - 5, 6
+     - 10,200
+     - 0.3
+   * - ``core_reset``
+     - ``rst_n`` in mid-traffic with the loop running; ``rst_n`` at 24
+       points of a read and of a write, covering both the kept acknowledge
+       and the repeated access, each followed by an access in the first mgmt
+       cycle after the release; a request raised while ``rst_n`` is low;
+       ``rst_n`` while a loop-state write and a loop-state read wait for the
+       gap
+     - 2, 11, 13
+     - 8,900
+     - 0.3
+   * - ``mgmt_reset``
+     - ``mgmt_rst_n`` in mid-traffic; in the middle of a loop-state write,
+       and at 12 points of seed writes and reads, each followed by an access
+       in the first mgmt cycle after the release that must return its own
+       data; the cut write resolved by read-back
+     - 1
+     - 5,800
+     - 0.2
+   * - ``random``
+     - random gaps and early descriptors, random loop gains and targets,
+       depth lanes, random register traffic (``+seed=N`` varies the test
+       program)
+     -
+     - 18,100
+     - 0.5
+
+Running
+-------
+
+The simulators read ``tb/afd_tb.f`` (``+incdir+tb`` and the files in order).
+The clock gate is a kit cell, so the kit's sequential cells are given as a
+library. With Verilator::
+
+    verilator --binary --timing -f tb/afd_tb.f --top-module afd_tb \
+        -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    obj_dir/Vafd_tb +test=workload +period_ns=0.84
+
+The four-state run takes the same list and plusargs with the simulator
+named in ``tools/``. Every run passes there too.
+
+The test program is a class inside the bench module. Verilator then compiles
+each task once, where it would otherwise inline every call into one
+coroutine and take a quarter of an hour to build.
