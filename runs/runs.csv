@@ -23,3 +23,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,2026-12-20,afd_top,route,,,,0,668,,core equal to the die; pin vias met the rails and the first M5 strap; route stalled
 011,2026-12-20,afd_top,route,+32.5,0,+8.2,0,83,,core margin 1.08 um; markers at partition pins (merged abstract obstructions) and V6 cuts over the partitions; four shorts at u_fair
 011,2026-12-20,afd_top,route,+22.7,0,+6.4,0,28,,spine M6 straps moved off the pin edges; 11 pin markers, one short at u_fair, 17 grid markers over the partitions; extraction refused
+012,2026-12-20,afd_top,ir,,,,,,,top cells only at their bumps (11.3 mW): 0.82% static drop
+012,2026-12-20,afd_top,ir,,,,,,,with afd_port at 35.4 mW and afd_fair at 12 mW (estimates): VDD 3.96% VSS 3.16% against 2.5%; worst inside u_port2
+012,2026-12-20,afd_top,flat,+19.3,,-1.8,,,,flat SS across the levels; hold miss on input ports against the flat reference pin; skew 57.7 ps; insertion 423 to 483 ps
+012,2026-12-20,afd_top,flat,+228.9,,-2.5,,,,flat FF; skew 26.7 ps; boundaries at least 56 ps of hold

@@ -86,6 +86,13 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $summary "setup_slack\t$corner\t[format %.1f $setup]"
 puts $summary "hold_slack\t$corner\t[format %.1f $hold]"
 puts [format "Flat %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+foreach {side label} {max setup min hold} {
+  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+  puts [format "Worst %s %s: %s -> %s" $label $corner [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+}
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
 if {$setup < 0} {
   fail "setup at $corner: $setup ps"
 }
@@ -118,7 +125,7 @@ foreach {name patterns} $boundaries {
     set slack [expr {[$path slack] * 1e12}]
     puts $summary "${name}_${label}\t$corner\t[format %.1f $slack]"
     puts [format "Boundary %-18s %s %-5s %8.1f ps  %s -> %s" $name $corner $label $slack \
-      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     report_checks -through $pins -path_delay $side -format full_clock_expanded \
       -fields {fanout cap slew} -digits 1 >> $report
   }
@@ -165,7 +172,6 @@ foreach clock {clk mgmt_clk} {
 }
 close $latencies
 close $summary
-report_clock_skew -clock clk > $report_dir/clock_skew.rpt
 
 if {[llength $failures] > 0} {
   puts "Flat timing $corner: [llength $failures] failures"

@@ -55,9 +55,13 @@ foreach {name value} [list "east column x" $east_x "north row y" $north_y "fair 
 puts [format "Outline: die %.3f x %.3f um, east column x %.3f, north row y %.3f, spine gaps %.3f, u_fair at %.3f %.3f" \
   $die_w $die_h $east_x $north_y $spine_gap $fair_x $fair_y]
 
-set core_w [snap_down $die_w $site_width]
-set core_h [snap_down $die_h $row_height]
-initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $core_w $core_h] \
+# The rows and the grid's rails and straps stop one margin inside the die,
+# which leaves the die edge to the pins and the router's way into them.
+set core_lx [snap_up $core_margin $site_width]
+set core_ly [snap_up $core_margin $row_height]
+set core_ux [expr {$core_lx + [snap_down [expr {$die_w - $core_lx - $core_margin}] $site_width]}]
+set core_uy [expr {$core_ly + [snap_down [expr {$die_h - $core_ly - $core_margin}] $row_height]}]
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_lx $core_ly $core_ux $core_uy] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 

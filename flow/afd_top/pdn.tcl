@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $strap_pitch -offset [m5_strap_offset $core_lx]
+# The spine's own M6 straps sit 24 tracks above the partitions' phase, which
+# keeps every one at least 1.8 um from the pin edges of the partitions, where
+# the router drops onto the M5 pins.
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $strap_pitch -offset [m6_strap_offset $core_ly]
+  -pitch $strap_pitch -offset [expr {[m6_strap_offset $core_ly] + 24 * $m6_pitch}]
 
 # M7 OVER EVERYTHING
 # Pairs on M7 tracks, two strap periods apart, landing on the partitions'
@@ -28,7 +31,7 @@ set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch [expr {2 * $strap_pitch}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
-  -pitch $m7_pitch -offset [expr {0.016 + 40 * 0.064}]
+  -pitch $m7_pitch -offset [expr {0.016 + 40 * 0.064 - $core_lx}]
 
 # M8/M9 MESH
 # M9 pairs every 10 um over the whole die, M8 pairs every 20 um, and over
@@ -47,7 +50,7 @@ set sram_band 44.0
 set dense_count [expr {int(ceil($sram_band / $m8_pitch))}]
 set south_offset [expr {$mesh_offset + $m8_pitch / 2.0}]
 set north_offset [expr {$south_offset + \
-  ceil(($core_uy - $sram_band - $south_offset) / $m8_pitch) * $m8_pitch}]
+  ceil(($core_uy - $core_ly - $sram_band - $south_offset) / $m8_pitch) * $m8_pitch}]
 foreach offset [list $south_offset $north_offset] {
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $m8_pitch -offset $offset -number_of_straps $dense_count

@@ -1,0 +1,61 @@
+# TOP LEVEL FROM PLACEMENT TO GDS
+# Read after flow.mk, whose stage rules and variables it uses.
+
+TOP := $(BUILD)/afd_top
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(PYTHON_EXE)
+
+# SCAN SEGMENTS
+# The lengths of the partitions' chains come from their placed databases.
+$(TOP)/segments/%.txt: $(BUILD)/%/place.odb flow/afd_top/segments.tcl flow/common/top_scan.tcl flow/common/settings.tcl
+	$(check_runner)
+	@mkdir -p $(@D)
+	SEGMENT_DB=$< SEGMENT_FILE=$@ $(PNR) flow/afd_top/segments.tcl > $(@D)/$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/$*.log; exit 1; }
+
+$(TOP)/scan_segments.txt: $(foreach block,$(PNR_PARTITIONS),$(TOP)/segments/$(block).txt)
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/place.inputs: $(TOP)/scan_segments.txt
+
+# STAGES
+$(eval $(call stage_rules,afd_top,cts,$(TOP)/place.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
+$(eval $(call stage_rules,afd_top,grt,$(TOP)/cts.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
+$(eval $(call stage_rules,afd_top,route,$(TOP)/grt.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
+
+$(TOP)/final.odb $(TOP)/final.def: $(TOP)/route.odb
+	@test -f $@
+
+# GDS
+# The partitions' own GDS go in under their abstracts; the SRAM models have
+# no layout.
+TOP_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)).lef)
+TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BLOCK_GDS = $(foreach block,$(PNR_PARTITIONS),$(BUILD)/$(block)/final.gds)
+
+$(TOP)/final.gds: $(TOP)/final.def flow/common/stream_gds.py $(TOP_BLOCK_GDS)
+	$(GDS_PYTHON) flow/common/stream_gds.py --def $(TOP)/final.def --tech $(TOP_KIT)/KLayout/asap7.lyt \
+	  $(foreach file,$(TOP_LEFS),--lef $(file)) $(foreach file,$(TOP_CELL_GDS),--cells $(file)) \
+	  $(foreach file,$(TOP_BLOCK_GDS),--block $(file)) --allow-empty '^(.*_)?fake' --copy-pins \
+	  --out $@ > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
+
+# BUMP FEED POINTS
+# Prints the [power] sources of the sign-off configuration from the grid.
+.PHONY: bumps-afd_top
+bumps-afd_top: $(TOP)/pdn.odb
+	$(check_runner)
+	BUILD_DIR=$(TOP) BUMP_STAGE=pdn $(PNR) flow/afd_top/bumps.tcl > $(TOP)/bumps.log 2>&1 || \
+	  { tail -n 20 $(TOP)/bumps.log; exit 1; }
+	cat $(TOP)/bump_sources.toml
+
+# FLAT TIMING
+# Reads every level's netlist and parasitics from its last sign-off run.
+.PHONY: flat-timing
+flat-timing:
+	sta -no_init -exit scripts/flat_timing.tcl
+
+.PHONY: gds-afd_top
+gds-afd_top: $(TOP)/final.gds
