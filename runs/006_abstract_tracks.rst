@@ -33,3 +33,16 @@ of its 225 reserved tracks is touched.
 
 The Liberty views are written from ``final.odb`` with extracted parasitics,
 one corner a session, with the tree built and ``set_driving_cell`` ignored.
+
+Pin edges
+---------
+
+The top's detailed route then stalled at markers beside two pins of every
+``afd_port`` copy and at both edges of ``u_fair``: the grown M5 obstruction
+along the pin edge (``RECT 40.656 0 53.448 0.227`` in ``afd_port``) covered
+several pins at once, so a top wire that ends on a pin stood too close to
+the obstruction beside it. M5 is now exact within 1 um of the die edges too,
+and the grown M5 shapes are cut back out of that band. No M5 obstruction of
+either abstract now spans two pins (before: the one above and others like
+it). Both abstracts read back in the router with their 307 and 231 pins. The
+top has not been routed on them yet.

@@ -27,3 +27,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-20,afd_top,ir,,,,,,,with afd_port at 35.4 mW and afd_fair at 12 mW (estimates): VDD 3.96% VSS 3.16% against 2.5%; worst inside u_port2
 012,2026-12-20,afd_top,flat,+19.3,,-1.8,,,,flat SS across the levels; hold miss on input ports against the flat reference pin; skew 57.7 ps; insertion 423 to 483 ps
 012,2026-12-20,afd_top,flat,+228.9,,-2.5,,,,flat FF; skew 26.7 ps; boundaries at least 56 ps of hold
+007,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,first whole run; IR 1.75% VDD and 1.22% VSS at the register file over one M5 strap
+007,2026-12-20,afd_fair,final,+29.2,0,+13.2,0,0,3059.1,register file grid with M5 straps every 1.152 um; IR 0.41%
+013,2026-12-20,afd_port,signoff,+25.8,0,+10.5,0,0,5317.2,layout checks pass; bench structure rtl record fail outside the layout; IR 0.43%
+013,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,layout checks pass; bench and structure fail outside the layout; IR 0.41%
+006,2026-12-20,afd_port,views,,,,,,,abstract with grown M6 obstructions over 342 of 347 reserved tracks; replaced by the exact M6 signal metal (0 of 347); M5 exact within 1 um of the pin edges
+006,2026-12-20,afd_fair,views,,,,,,,exact M6 signal metal in the abstract; 0 of 225 reserved tracks touched
