@@ -5,10 +5,11 @@ CI_DIR := build/ci
 CI_JOBS ?= 6
 CI_EQUIV_BUDGET_S ?= 900
 
-# Mutants join the bench checks once the testbench passes (CI_MUTANTS=1).
-CI_MUTANTS ?= 0
+# Mutants and coverage join the bench checks of the top, whose draw spans every module of the design. The
+# partitions are tested where they stand, by the same bench, so their steps keep to the bench itself.
+CI_MUTANTS ?= 1
 comma := ,
-ci_checks = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+ci_checks = lock,design,bench$(if $(and $(filter 1,$(CI_MUTANTS)),$(filter afd_top,$(1))),$(comma)coverage$(comma)mutants)
 
 CI_STEPS :=
 
@@ -37,7 +38,7 @@ $(eval $(call ci_step,place-afd_port,synth-afd_port,$$(MAKE) --no-print-director
 
 # BENCH
 $(foreach level,$(LEVELS),$(eval $(call ci_step,bench-$(level),, \
-  signoff run signoff/$(level).toml --only $$(ci_checks) --out $(CI_DIR)/bench-$(level) -j $$(THREADS))))
+  signoff run signoff/$(level).toml --only $$(call ci_checks,$(level)) --out $(CI_DIR)/bench-$(level) -j $$(THREADS))))
 
 # PLACEMENT GATE AND EQUIVALENCE
 # These steps run one after another, because each of their makes checks the stamps of the partition's stages,
