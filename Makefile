@@ -13,6 +13,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/views.mk
 include flow/gate.mk
 -include scripts/checks.mk
 -include scripts/scan.mk

@@ -29,7 +29,7 @@ the tree is built.
    * - ``clk``
      - SS
      - 450 ps
-     - not measured yet
+     - 465 ps (454 to 483), run 009
    * - ``clk``
      - TT
      -
@@ -41,7 +41,7 @@ the tree is built.
    * - ``mgmt_clk``
      - SS
      -
-     - not measured yet
+     - 85 ps (84 to 88), run 009
    * - ``mgmt_clk``
      - TT
      -
@@ -50,3 +50,17 @@ the tree is built.
      - FF
      -
      - not measured yet
+
+The figures are from the top's clock-tree stage on the routed partition
+views, before detailed routing. The TT and FF figures will come from the
+top's sign-off run.
+
+Hand-off views
+--------------
+
+``make views`` builds, for each partition, the LEF abstract with its M6
+supply straps as pins and Liberty views at SS, TT and FF, each written in a
+session of its own from constraints without a driving cell. The top's GDS
+holds both partitions' layouts. The SRAM and register-file models of the
+kit have only a typical Liberty view, so every figure that rests on their
+timing is an estimate.
