@@ -53,3 +53,22 @@ build/%/place.v build/%/place.compare.v: build/%/place.odb flow/common/netlist.t
 	  { tail -n 20 build/$*/netlist.log; exit 1; }
 
 include ci.mk
+
+# FULL SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run at a time,
+# and the project's own checks. A failing item stops nothing here: each result is kept, and the target fails at
+# the end if any did.
+SIGNOFF_LEVELS = afd_port afd_fair afd_top
+OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,$(LEVELS)) scan-shift xprop flat-timing
+
+.PHONY: signoff
+signoff:
+	$(MAKE) pnr-afd_port pnr-afd_fair gds-afd_top views
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
