@@ -70,8 +70,8 @@ Runs
 
 Each run starts with both resets low and releases them. Runs that need epoch
 ticks set ``EPOCH_CYCLES`` to 1,024. The figures are from Verilator on the
-full RTL. The eleven runs take 4.3 s together there, and all pass in both
-simulators.
+full RTL, each the best of three on a shared machine. The eleven runs
+take 5.7 s together there, and all pass in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -91,16 +91,17 @@ simulators.
        draws of 0xC000 or more follow each other one time in four
      - 4, 5
      - 14,800
-     - 0.4
+     - 0.6
    * - ``forward``
      - unsampled misses with ``SAMPLE_PROBABILITY`` at 0; five flows of one
        set two cycles apart, four inserted and one finding the set full;
        one set's flows at spacings of 2, 3 and 4 cycles; a flow on both
        sides of a tick at spacings 2, 3 and 4; a fresh insert just before a
-       tick and hit just after it; sampled and unsampled misses at one half
+       tick and hit just after it; sampled and unsampled misses at one half;
+       near twins, described below
      -
-     - 6,800
-     - 0.2
+     - 9,600
+     - 0.4
    * - ``aging``
      - a counter saturating at 2^24 - 1 in epoch 0; four flows filling a
        set, two kept alive and two left idle for exactly 24 epochs, then a
@@ -108,10 +109,13 @@ simulators.
        set full; the saturated flow back at lag 23, where one remaining byte
        decides the drop; line-rate traffic on two ports, one flow of the
        watched set at line rate on the third and an idle fourth port;
-       ``SCRUB_POSITION`` read every four epochs
+       ``SCRUB_POSITION`` read every four epochs; 16 pairs of neighbouring
+       sets on every port, four flows left to go stale in the first set and
+       four kept alive in the second, the live ones hit on a queue with
+       share 1 after the scrubbers have passed the stale ones
      - 3, 4, 12, 14, 15
-     - 31,500
-     - 0.9
+     - 32,700
+     - 1.4
    * - ``sweep``
      - descriptors from r + 1 with the watched flow placed on a sampled draw
        at r + 256 (last bypass) or r + 257 (first table use); port
@@ -128,14 +132,15 @@ simulators.
        early descriptors, exact error counters
      -
      - 14,100
-     - 0.4
+     - 0.5
    * - ``registers``
      - reset values of the map, widths and lower limits, writes to read-only
-       and unmapped addresses and to aliases of mapped ones, unmapped
+       and unmapped addresses and to aliases of mapped ones, every active
+       ``TARGET`` written with its own value and read back, unmapped
        inactive queues, counters under traffic
      -
-     - 14,500
-     - 0.3
+     - 19,500
+     - 0.5
    * - ``depth``
      - the share used from visit + 6 and the old one up to visit + 5 in both
        directions; a report used from d + 4; two and four lanes on one queue
@@ -150,7 +155,7 @@ simulators.
        seeds, the same seed written twice
      - 5, 6
      - 10,200
-     - 0.3
+     - 0.4
    * - ``core_reset``
      - ``rst_n`` in mid-traffic with the loop running; ``rst_n`` at 24
        points of a read and of a write, covering both the kept acknowledge
@@ -175,7 +180,56 @@ simulators.
        program)
      -
      - 18,100
-     - 0.5
+     - 0.7
+
+Near twins
+----------
+
+The set index and the tag never leave the port, so a hash that reads one
+tuple bit wrongly shows only when two flows meet in one set with one tag.
+Both CRCs start from zero, which makes the hash of A xor D the xor of the
+hashes of A and D. By Gaussian elimination over GF(2) the bench finds, for
+each of the 35 hash bits (8 of the set index, 27 of the tag), a tuple that
+maps to that bit alone, and from these draws random differences D whose
+hash is exactly one chosen bit.
+
+A flow A is inserted on a queue with share 1, and its twin A xor D follows
+2, 5 or 8 cycles later, so that it meets the forwarded word or the memory.
+The model says the twin misses. A design whose hash bit reads a tuple bit of
+D wrongly finds A's entry instead, and the hit is dropped with a
+probability above 99.9%. Differences are drawn for each hash bit until they
+cover all 104 tuple bits between them.
+
+Mutants
+-------
+
+The sign-off mutation run draws 30 mutants over all modules and 20 in
+control logic. On the current bench it catches 27 of 30 and 20 of 20 (the
+bars are 26 and 14). Two survivors of the first draw got better tests: a
+scrubber writing the set after the stale one (``aging`` now checks that
+live neighbours of stale sets keep hitting) and a target register that never
+loads (``registers`` now writes and reads back every target). Three survive
+because nothing they change reaches a pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no pin shows it
+   * - ``afd_port_lookup.sv``: reset value of ``s3_select`` bit 3
+     - one cycle of a stage-4 candidate with its valid low after each reset;
+       the verdict's drop is qualified by its valid and counters count only
+       valid verdicts
+   * - ``afd_port_hash.sv``: a constant 1 XORed into tag bit 24 of port 0
+     - stored and looked-up tags change alike, and tags are only compared for
+       equality; the near-twin test catches a real mask error
+   * - ``afd_fair_config.sv``: ``access_read`` stuck at 1 in the wait state
+     - an extra ``cfg_ack`` the cycle after each access, when the top has
+       stopped listening; the top never starts the next access that soon
+
+These were seen active in a probed copy of the RTL and are reasoned, not
+proved, to be invisible at the pins.
 
 Running
 -------
