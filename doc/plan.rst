@@ -325,49 +325,68 @@ Outlines
 ~~~~~~~~
 
 A partition's outline follows from its netlist after the scan flops are
-swapped in. The core is (cell area + macro area) / 0.54, the die adds
-1.08 um (four rows) on every side, and the die has the planned aspect
+swapped in, and is sized for the routed design. The port buffers, the clock
+tree, the timing repairs and the hold buffers all come after the floorplan
+and add to the cell area, so the core is sized as::
+
+   core area = (netlist cell area x growth + macro area) / 0.54
+
+with one growth factor per level. We take it from the last routing with an
+outline sized for the netlist alone (runs 005 and 013), as routed cell area
+over the scan netlist's cell area:
+
+- ``afd_port``: 2,508.2 / 2,272.6 um2 = 1.104
+- ``afd_fair``: 2,825.0 / 2,599.8 um2 = 1.087
+
+The die adds 1.08 um (four rows) on every side and has the planned aspect
 ratio. The width is then rounded up to the M5 pitch, the height to the next
 mirror-safe value, and the core down to whole sites and rows. The scripts
 redo this for every netlist, so the figures below move with the RTL; they
-are from the netlists with ``QUEUES_PER_PORT`` = 16 (13,833 and 15,851
-cells).
+are from the netlists with ``QUEUES_PER_PORT`` = 16 (14,033 and 15,851
+cells), routed in runs 014 and 016. A growth that is 1 % off its factor
+moves the routed utilization by 0.3 point in ``afd_port`` and 0.5 point in
+``afd_fair``. The floorplan check accepts 53 to 55 % on the routed layout,
+and the factor is measured again when a routed result leaves that band.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells + macros (um2)
+     - Netlist cells x growth + macros (um2)
      - Die (um)
      - Core (um)
-     - Utilization
+     - Routed cells (um2)
+     - Routed utilization
    * - ``afd_port``
-     - 2,211.7 + 4 x 702.2
-     - 120.816 x 80.544
-     - 118.638 x 78.300
-     - 54.0 %
+     - 2,272.6 x 1.104 + 4 x 702.2
+     - 124.272 x 82.848
+     - 122.094 x 80.460
+     - 2,501.9
+     - 54.1 %
    * - ``afd_fair``
-     - 2,599.8 + 234.1
-     - 105.696 x 52.896
-     - 103.518 x 50.490
-     - 54.2 %
+     - 2,599.8 x 1.087 + 234.1
+     - 109.728 x 54.880
+     - 107.568 x 52.650
+     - 2,814.3
+     - 53.8 %
    * - ``afd_top``
      - 
-     - 253.632 x 237.984
+     - 260.544 x 244.576
      - same as the die
+     - 
      - 
 
 The top is derived from the partitions' abstracts:
 
-- Width: 2 x 120.816 + 12.000 = 253.632 um. The east column starts at
-  x = 120.816 + 12.000 = 132.816 um, a multiple of 0.048 um.
-- Height: the south row stands on y = 0 (MX, 0 + 80.544 = 0.032 modulo
+- Width: 2 x 124.272 + 12.000 = 260.544 um. The east column starts at
+  x = 124.272 + 12.000 = 136.272 um, a multiple of 0.048 um.
+- Height: the south row stands on y = 0 (MX, 0 + 82.848 = 0.032 modulo
   0.064). The spine gaps above and below ``u_fair`` are the largest values
   up to 12 um that keep the next origin on the M6 grid, 12.000 um each.
-  ``u_fair`` is then at y = 92.544 um and the north row at
-  y = 92.544 + 52.896 + 12.000 = 157.440 um (2,460 M6 pitches), so the die
-  is 157.440 + 80.544 = 237.984 um tall.
-- ``u_fair`` is centred: x = 73.968 um, leaving 73.968 um of spine on each
+  ``u_fair`` is then at y = 94.848 um and the north row at
+  y = 94.848 + 54.880 + 12.000 = 161.728 um (2,527 M6 pitches), so the die
+  is 161.728 + 82.848 = 244.576 um tall.
+- ``u_fair`` is centred: x = 75.408 um, leaving 75.408 um of spine on each
   side for the intake (west) and the verdict logic (east).
 
 Channels are 12.000 um between the columns and 12.000 um between
@@ -376,9 +395,15 @@ the rows are cut 1 um around them.
 
 Inside ``afd_port`` the four SRAMs stand under the north edge in two
 mirrored pairs, FN at the west end of a pair and N at its east end, so each
-pair's pins face a 25.84 um channel for the compare and update logic. The
-two middle SRAMs stand back to back at the centre line, and the outer ones
-flush with the core. ``afd_fair`` has its register file in the south-west
+pair's pins face a channel for the compare and update logic. The outer SRAMs
+are flush with the core, and the two middle ones stand back to back near the
+centre line. The rows stop at the 2 um tap halo beside every SRAM, so an M5
+strap pair that falls into that gap feeds no rail, and the rows at a pin
+edge are fed along their rails from the last pair before it. The middle pair
+is therefore moved by up to half a strap pitch so that this stretch of rail
+is equally long at both inner pin edges. It is 2.8 um with the middle pair
+1.728 um west of the centre, which leaves channels of 25.84 um (west) and
+29.31 um (east). ``afd_fair`` has its register file in the south-west
 corner, flipped so that its pins face east into the loop datapath.
 
 Pins

@@ -9,6 +9,11 @@ PNR_PARTITIONS := afd_port afd_fair
 PNR_LEVELS := $(PNR_PARTITIONS) afd_top
 PNR_CORNERS := SS TT FF
 FLOW_COMMON := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+# Scripts that only the top or only the partitions source stay out of the
+# other level's inputs.
+FLOW_TOP_ONLY := $(filter flow/common/top_%.tcl,$(FLOW_COMMON))
+FLOW_PARTITION_ONLY := $(addprefix flow/common/,clock.tcl partition_pdn.tcl routing.tcl)
+flow_common = $(filter-out $(if $(filter afd_top,$(1)),$(FLOW_PARTITION_ONLY),$(FLOW_TOP_ONLY)),$(FLOW_COMMON))
 IMAGER ?= openroad -no_init -no_splash -exit
 
 # Netlists come from synthesis; the functional-mode constraints time the
@@ -40,7 +45,7 @@ FORCE:
 # STAGES
 # $(1) level, $(2) stage, $(3) inputs besides the scripts
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: flow/$(1)/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+$(BUILD)/$(1)/$(2).inputs: flow/$(1)/$(2).tcl $(call flow_common,$(1)) $(3) FORCE
 	$$(update_inputs)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
@@ -67,7 +72,7 @@ $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),final,$(BUI
 # PARTITION VIEWS
 # LEF from the slow-corner session, Liberty one corner a session.
 define view_rules
-$(call view_prefix,$(1))_$(2).inputs: flow/common/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb $(call sdc_inputs,$(1)) FORCE
+$(call view_prefix,$(1))_$(2).inputs: flow/common/abstract.tcl $(call flow_common,$(1)) $(BUILD)/$(1)/final.odb $(call sdc_inputs,$(1)) FORCE
 	$$(update_inputs)
 
 $(call view_prefix,$(1))_$(2).lib: $(call view_prefix,$(1))_$(2).inputs

@@ -33,3 +33,21 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,layout checks pass; bench and structure fail outside the layout; IR 0.41%
 006,2026-12-20,afd_port,views,,,,,,,abstract with grown M6 obstructions over 342 of 347 reserved tracks; replaced by the exact M6 signal metal (0 of 347); M5 exact within 1 um of the pin edges
 006,2026-12-20,afd_fair,views,,,,,,,exact M6 signal metal in the abstract; 0 of 225 reserved tracks touched
+014,2026-12-20,afd_port,floorplan,,,,,,,outline for 1.104 x the netlist's cell area; die 124.272 x 82.848 um; 51.7% at the floorplan
+014,2026-12-20,afd_port,place,+57.4,0,-21.5,,,5153.6,hold before the tree
+014,2026-12-20,afd_port,cts,+25.9,0,+15.0,,,5306.6,1406 hold buffers (4.9% of cell area)
+014,2026-12-20,afd_port,grt,+10.9,0,+12.3,0,,5323.3,
+014,2026-12-20,afd_port,final,+18.5,0,+12.9,0,0,5323.3,routed utilization 54.19% (56.5% before); 1495 hold buffers (5.4%); SLVT 0%
+014,2026-12-20,afd_fair,floorplan,,,,,,,outline for 1.087 x the netlist's cell area; die 109.728 x 54.880 um; 50.0% at the floorplan
+014,2026-12-20,afd_fair,place,+50.9,0,-21.3,,,2945.9,hold before the tree
+014,2026-12-20,afd_fair,cts,+10.5,0,+15.2,,,3042.3,937 hold buffers (2.9%)
+014,2026-12-20,afd_fair,grt,+23.3,0,+14.1,0,,3048.4,
+014,2026-12-20,afd_fair,final,+33.0,0,+14.0,0,0,3048.4,routed utilization 53.82% (58.5% before); 960 hold buffers (3.1%); SLVT 0%
+015,2026-12-20,afd_top,pdn,,,,,,,spine grid below M7 kept off the partitions; no V6 or M6 supply marker after routing (16 V6 and 1 M6 in run 011)
+015,2026-12-20,afd_top,ir,,,,,,,M7 pairs every 5.376 um phased to the port columns; M8/M9 pairs every 5.4 um; VDD 1.64% VSS 1.59% against 2.5% (partition power estimated)
+017,2026-12-20,afd_top,cts,+33.5,0,+10.0,,,1794.2,trunk and taps placed by query; port clock pins 254 to 261 ps; top registers 434.6 ps mean
+017,2026-12-20,afd_top,route,+62.3,0,+6.2,0,10,2163.4,abstracts keep each pin's own wire as an obstruction; 10 EOL keep-out markers at u_fair; sign-off routing check 1465
+016,2026-12-20,afd_port,signoff,+21.5,0,+12.6,0,0,5323.3,on the run 014 database; IR VDD 0.55% VSS 0.52% at the SRAM clock buffer beside a pin edge; mutants 70% (21 of 30) and 60% of control
+016,2026-12-20,afd_port,final,+21.8,0,+12.8,0,0,5310.9,middle SRAM pair 1.728 um west so that 2.8 um of rail lies beyond the last strap pair at both pin edges; utilization 54.06%; 1503 hold buffers (4.9%)
+016,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,5310.9,every check but bench coverage mutants (RTL only); IR VDD 0.41% VSS 0.46%; all pass; recorded
+016,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS; IR 0.43%; mutants 86.7% and 90% of control; recorded

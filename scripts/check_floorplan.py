@@ -13,9 +13,8 @@ import layout  # noqa: E402
 # TARGETS
 # Utilization may sit 1 point either side of 54 %: rounding the outline to the
 # M5 pitch, the mirror-safe height and whole rows moves it by up to 0.3 point,
-# and the placement repairs, clock tree and hold cells that come after the
-# outline is frozen may add up to about 2 % of the core before the outline has
-# to be redone.
+# and the cells that placement repair, the clock tree and hold repair add may
+# differ by a few percent from the growth that the outline allows for.
 UTILIZATION = (53.0, 55.0)
 ASPECT = {'afd_port': 1.5, 'afd_fair': 2.0}
 ASPECT_TOLERANCE = 0.01

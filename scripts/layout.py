@@ -328,7 +328,7 @@ def _route(layout, net, words, index):
             continue
         if word in ROUTE_WORDS:
             if word == 'RECT':
-                index += 6
+                index += 7
             elif word in ('MASK', 'STYLE', 'TAPERRULE'):
                 index += 2
             else:

@@ -42,6 +42,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "every port register is read-only, so the write data is never read"
+
+# The rtl check finds the divider's stage arrays (valid, candidate and protocol_error, element 0 a
+# continuous assign) different from the RTL, although synthesis keeps their names.
+[[retimed]]
+registers = ["u_divider.*"]
+reason = "the equivalence check of the synthesized netlist against the RTL (make equiv-afd_port, registers free) proves the divider equal, and equiv proves the final netlist equal to the synthesized one"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

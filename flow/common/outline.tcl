@@ -19,10 +19,13 @@ proc design_areas {} {
   return [list $cells $macros]
 }
 
-proc partition_outline {utilization aspect} {
+# The core is sized for the routed design: the netlist's cell area times the
+# level's growth through port buffers, clock tree and repairs, plus macros.
+proc partition_outline {utilization aspect growth} {
   global core_margin site_width row_height m5_pitch
   lassign [design_areas] cells macros
-  set core_area [expr {($cells + $macros) / $utilization}]
+  set routed_cells [expr {$cells * $growth}]
+  set core_area [expr {($routed_cells + $macros) / $utilization}]
   set m $core_margin
   # (aspect h - 2m)(h - 2m) = core area
   set b [expr {-2.0 * $m * ($aspect + 1.0)}]
@@ -34,9 +37,12 @@ proc partition_outline {utilization aspect} {
   set core_h [snap_down [expr {$die_h - 2.0 * $m}] $row_height]
   set die [list 0 0 $die_w $die_h]
   set core [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]]
-  puts [format "Outline: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cells $macros $core_area]
-  puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f %%" \
-    $die_w $die_h $core_w $core_h [expr {100.0 * ($cells + $macros) / ($core_w * $core_h)}]]
+  set core_area_snapped [expr {$core_w * $core_h}]
+  puts [format "Outline: cells %.1f um2, growth %.3f, routed cells %.1f um2, macros %.1f um2, target core %.1f um2" \
+    $cells $growth $routed_cells $macros $core_area]
+  puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f %% now, %.1f %% once routed" \
+    $die_w $die_h $core_w $core_h [expr {100.0 * ($cells + $macros) / $core_area_snapped}] \
+    [expr {100.0 * ($routed_cells + $macros) / $core_area_snapped}]]
   return [list $die $core]
 }
 

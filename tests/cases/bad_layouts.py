@@ -47,17 +47,22 @@ def out_pin_west(text):
 
 def cell_in_halo(text):
     # a logic cell moved right beside the west SRAM's south edge
+    ram = component_line(text, r'u_table\.g_way\\\[0\\\]\.u_sram\.u_macro').group(0)
+    ram_x, ram_y = (int(value) for value in re.search(r'\( (-?\d+) (-?\d+) \)', ram).groups())
     match = component_line(text, r'_\d+_')
     line = match.group(0)
-    moved = re.sub(r'\( -?\d+ -?\d+ \) (N|FS)', '( 5022 36450 ) N', line)
+    moved = re.sub(r'\( -?\d+ -?\d+ \) (N|FS)', f'( {ram_x + 3918} {ram_y - 1470} ) N', line)
     return replace_once(text, line, moved)
 
 
 def fewer_rows(text):
+    # the top fifth of the rows, which lifts utilization by a quarter
     rows = re.findall(r'^ROW \S+ \S+ \d+ (\d+) .*$', text, re.M)
     top = max(int(y) for y in rows)
+    bottom = min(int(y) for y in rows)
+    cut = top - (top - bottom) // 5
     for row in re.findall(r'^ROW \S+ \S+ \d+ (?:\d+) .*$', text, re.M):
-        if int(row.split()[4]) > top - 10 * 270:
+        if int(row.split()[4]) > cut:
             text = text.replace(row + '\n', '', 1)
     return text
 
