@@ -51,3 +51,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,2026-12-20,afd_port,final,+21.8,0,+12.8,0,0,5310.9,middle SRAM pair 1.728 um west so that 2.8 um of rail lies beyond the last strap pair at both pin edges; utilization 54.06%; 1503 hold buffers (4.9%)
 016,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,5310.9,every check but bench coverage mutants (RTL only); IR VDD 0.41% VSS 0.46%; all pass; recorded
 016,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS; IR 0.43%; mutants 86.7% and 90% of control; recorded
+017,2026-12-20,afd_port,views,,,,,,,obstructions cut back 0.05 um around the signal pins (545 rectangles)
+017,2026-12-20,afd_fair,views,,,,,,,obstructions cut back 0.05 um around the signal pins (442 rectangles)
+017,2026-12-20,afd_top,route,+25.2,0,+7.6,0,0,2228.0,on the cut-back abstracts; reset pins buffered; sign-off slack electrical clocks routing placement grid ir pass; hold buffers 9.9%

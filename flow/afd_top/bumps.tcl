@@ -30,16 +30,19 @@ dict for {name origin} $origins {
   }
   set points {}
   set bumps 0
+  set bare {}
   lassign $origin x0 y0
   for {set cx $x0} {$cx - $pad / 2.0 < $die_w} {set cx [expr {$cx + $pitch}]} {
     for {set cy $y0} {$cy - $pad / 2.0 < $die_h} {set cy [expr {$cy + $pitch}]} {
       set found 0
+      set under 0
       foreach strap $straps {
         lassign $strap lx ly ux uy
         set x [expr {($lx + $ux) / 2.0}]
         if {$x < $cx - $pad / 2.0 || $x > $cx + $pad / 2.0} {
           continue
         }
+        incr under
         foreach step {-7.0 -3.5 0.0 3.5 7.0} {
           set y [expr {$cy + $step}]
           if {$y >= $ly && $y <= $uy} {
@@ -51,7 +54,14 @@ dict for {name origin} $origins {
       if {$found > 0} {
         incr bumps
       }
+      # A pad wholly on the die must sit on at least two straps of its net.
+      if {$under < 2 && $cx + $pad / 2.0 <= $die_w && $cy + $pad / 2.0 <= $die_h} {
+        lappend bare [format "(%.1f, %.1f)" $cx $cy]
+      }
     }
+  }
+  if {[llength $bare] > 0} {
+    error "$name bumps with fewer than two M9 straps under the pad: $bare"
   }
   puts "Bumps $name: $bumps bumps, [llength $points] feed points, [llength $straps] M9 straps"
   lappend lines "sources.$name = \[[join $points {, }]\]"

@@ -16,10 +16,24 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # TRUNK
-# clk climbs the channel between u_port2 and u_port3 to a hub in the lower
-# spine gap, under the clock pin of u_fair.
+# clk climbs the channel between u_port2 and u_port3 to a hub in the middle
+# of the lower spine gap, under the clock pin of u_fair. Every position
+# below comes from the placed partitions and the clock pins.
 set trunk_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_R
+set trunk_step 20.0                 ;# largest distance between trunk buffers
+set pin_clearance_above 1.0         ;# tap origin above an upward-facing pin
+set pin_clearance_below 3.0         ;# tap origin below a downward-facing pin
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc box_um {box} {
+  global dbu
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+proc pin_centre {iterm} {
+  lassign [box_um [$iterm getBBox]] lx ly ux uy
+  return [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]]
+}
+
 set clock_net [$block findNet clk]
 set registers {}
 set partitions [dict create]
@@ -31,29 +45,54 @@ foreach iterm [clock_sinks $clock_net] {
     lappend registers $iterm
   }
 }
-set channel_x 126.8
-set hub [clock_chain clk_trunk $trunk_cell $clock_net \
-  [list [list $channel_x 20.0] [list $channel_x 40.0] [list $channel_x 60.0] [list $channel_x 86.5]]]
+foreach name {u_port0 u_port1 u_port2 u_port3 u_fair} {
+  if {![dict exists $partitions $name]} {
+    error "no clock pin of $name on clk"
+  }
+}
+
+lassign [box_um [[$block findInst u_port2] getBBox]] - - west_ux south_uy
+lassign [box_um [[$block findInst u_port3] getBBox]] east_lx
+lassign [box_um [[$block findInst u_fair] getBBox]] fair_lx fair_ly fair_ux fair_uy
+lassign [box_um [[$block findBTerm clk] getBBox]] - port_ly - port_uy
+set channel_x [expr {($west_ux + $east_lx) / 2.0}]
+set hub_y [expr {($south_uy + $fair_ly) / 2.0}]
+set port_y [expr {($port_ly + $port_uy) / 2.0}]
+set steps [expr {int(ceil(($hub_y - $port_y) / $trunk_step))}]
+set trunk_points {}
+for {set step 1} {$step <= $steps} {incr step} {
+  lappend trunk_points [list $channel_x [expr {$port_y + ($hub_y - $port_y) * $step / $steps}]]
+}
+set hub [clock_chain clk_trunk $trunk_cell $clock_net $trunk_points]
+puts [format "Clock trunk: %d buffers at x = %.3f um up to the hub at y = %.3f um" $steps $channel_x $hub_y]
 
 # PARTITION BRANCHES
-# West and east spine buffers feed the south row directly and the north row
-# through a riser beside u_fair. Each clock pin gets its own tap.
+# West and east spine buffers stand halfway between the port columns' clock
+# pins and u_fair. Each feeds its south-row port directly and its north-row
+# port through a riser beside the middle of u_fair. Each clock pin gets its
+# own tap in the spine gap next to it.
+set riser_y [expr {($fair_ly + $fair_uy) / 2.0}]
 set branches [dict create]
-foreach side {west east} x {66.0 187.0} pin_x {61.0 193.0} {
-  set spine [clock_buffer clk_spine_$side $trunk_cell $hub $x 86.5]
-  set riser [clock_buffer clk_riser_$side $trunk_cell $spine $x 120.0]
-  set south [expr {$side eq "west" ? "u_port2" : "u_port3"}]
-  set north [expr {$side eq "west" ? "u_port0" : "u_port1"}]
-  dict set branches $south [clock_buffer clk_tap_$south $trunk_cell $spine $pin_x 82.0]
-  dict set branches $north [clock_buffer clk_tap_$north $trunk_cell $riser $pin_x 155.0]
+foreach side {west east} south {u_port2 u_port3} north {u_port0 u_port1} fair_x [list $fair_lx $fair_ux] {
+  lassign [pin_centre [dict get $partitions $south]] south_x south_y
+  lassign [pin_centre [dict get $partitions $north]] north_x north_y
+  set x [expr {($south_x + $fair_x) / 2.0}]
+  set spine [clock_buffer clk_spine_$side $trunk_cell $hub $x $hub_y]
+  set riser [clock_buffer clk_riser_$side $trunk_cell $spine $x $riser_y]
+  dict set branches $south [clock_buffer clk_tap_$south $trunk_cell $spine \
+    $south_x [expr {$south_y + $pin_clearance_above}]]
+  dict set branches $north [clock_buffer clk_tap_$north $trunk_cell $riser \
+    $north_x [expr {$north_y - $pin_clearance_below}]]
 }
-dict set branches u_fair [clock_buffer clk_tap_u_fair $trunk_cell $hub $channel_x 89.5]
+lassign [pin_centre [dict get $partitions u_fair]] fair_pin_x fair_pin_y
+dict set branches u_fair [clock_buffer clk_tap_u_fair $trunk_cell $hub \
+  $fair_pin_x [expr {$fair_pin_y - $pin_clearance_below}]]
 dict for {name net} $branches {
   clock_move_sinks [list [dict get $partitions $name]] $net
 }
 
 # TOP REGISTERS
-set register_root [clock_buffer clk_registers $trunk_cell $hub [expr {$channel_x + 2.0}] 88.0]
+set register_root [clock_buffer clk_registers $trunk_cell $hub [expr {$channel_x + 2.0}] [expr {$hub_y + 1.5}]]
 clock_move_sinks $registers $register_root
 
 clock_tree_synthesis -clk_nets [list [$register_root getName] mgmt_clk] -apply_ndr none \

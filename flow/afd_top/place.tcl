@@ -39,6 +39,16 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 top_scan_stitch $segments {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} 15
 
+# RESET PIN BUFFERS
+# Each reset pin drives only the clear pins of its synchronizer, which do not
+# count as the port's first stage, so it gets a buffer of its own. Repair
+# would remove a buffer put in by hand unless it is kept.
+foreach port {rst_n mgmt_rst_n} {
+  set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_pin_buffer \
+    -net_name ${port}_buffered]
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

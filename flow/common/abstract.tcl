@@ -111,8 +111,99 @@ proc exact_obstructions {lef_file layer band} {
   close $file
 }
 
+# PIN CLEARANCE
+# The exact wires include the wire that continues from each pin, kept as an
+# obstruction of no net right at the pin's end. The pin's end is then a line
+# end with metal inside its M5 keep-out (0.048 um ahead), wherever the top
+# lands on it. Every layer's obstructions are cut back by 0.05 um around its
+# signal pins, since one spacing (0.024 um) still ends inside the keep-out.
+set pin_clearance 0.05
+
+proc cut_box {box hole} {
+  lassign $box lx ly ux uy
+  lassign $hole hole_lx hole_ly hole_ux hole_uy
+  if {$hole_lx >= $ux || $hole_ux <= $lx || $hole_ly >= $uy || $hole_uy <= $ly} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$hole_lx > $lx} {
+    lappend pieces [list $lx $ly $hole_lx $uy]
+  }
+  if {$hole_ux < $ux} {
+    lappend pieces [list $hole_ux $ly $ux $uy]
+  }
+  set mid_lx [expr {max($lx, $hole_lx)}]
+  set mid_ux [expr {min($ux, $hole_ux)}]
+  if {$hole_ly > $ly} {
+    lappend pieces [list $mid_lx $ly $mid_ux $hole_ly]
+  }
+  if {$hole_uy < $uy} {
+    lappend pieces [list $mid_lx $hole_uy $mid_ux $uy]
+  }
+  return $pieces
+}
+
+proc clear_pins {lef_file} {
+  global pin_clearance
+  set file [open $lef_file]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  set holes [dict create]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set supply 0
+    } elseif {$pin ne "" && [regexp {^  END } $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+      set supply 1
+    } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$pin ne "" && !$supply && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> lx ly ux uy]} {
+      dict lappend holes $layer [list [expr {$lx - $pin_clearance}] [expr {$ly - $pin_clearance}] \
+        [expr {$ux + $pin_clearance}] [expr {$uy + $pin_clearance}]]
+    }
+  }
+
+  set kept {}
+  set in_obstructions 0
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {$line eq "  OBS"} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && $line eq "  END"} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$in_obstructions && [dict exists $holes $layer] \
+                && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> lx ly ux uy]} {
+      set pieces [list [list $lx $ly $ux $uy]]
+      foreach hole [dict get $holes $layer] {
+        set remaining {}
+        foreach piece $pieces {
+          lappend remaining {*}[cut_box $piece $hole]
+        }
+        set pieces $remaining
+      }
+      if {$pieces ne [list [list $lx $ly $ux $uy]]} {
+        incr cut
+      }
+      foreach piece $pieces {
+        lappend kept [rect_line $piece]
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "Abstract: $cut obstructions cut back from the signal pins"
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef $views/$design.lef
   exact_obstructions $views/$design.lef M6 0
   exact_obstructions $views/$design.lef M5 1.0
+  clear_pins $views/$design.lef
 }
