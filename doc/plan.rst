@@ -494,18 +494,21 @@ into its own frame (mirrored for MX).
    * - M7
      - top, over everything
      - 0.544 / 0.096
-     - 10.752
+     - 5.376, phased from the placed ports
    * - M8
      - top
-     - 1.6 / 1.6
-     - 20, and 10 over the 44 um SRAM bands at the north and south edges
+     - 1.6 / 1.0
+     - 5.4
    * - M9
      - top, supply pins
-     - 1.6 / 1.6
-     - 10
+     - 1.6 / 1.0
+     - 5.4
 
-The M7 pairs take 21 of every 168 M7 tracks (12.5 %), and land on the
-partitions' M6 straps with 28-cut vias at a 0.078 um cut pitch.
+The M7 pairs land on the partitions' M6 straps with 28-cut vias at a
+0.078 um cut pitch. Their phase is chosen so that both nets land within
+1.27 um of the middle of each port column, since the sign-off analysis
+feeds each partition strap's current at the strap's middle. Over the
+partitions the top's own M1 to M6 are blocked while its grid is built.
 
 IR drop
 ~~~~~~~
@@ -523,23 +526,25 @@ Inside a port partition, fed over its M6 straps:
   1.2 mV), three M5 straps over the macro (0.55 mV) and about 320 V4 cuts
   (0.2 mV), about 2.0 mV (0.3 %) in all.
 
-In the top:
+In the top, the port partitions draw 35.4 mW each in their own workload
+run, against about 22 mW planned, so 154 of the 165 mW enter the top's grid
+through the partitions' M6 straps. The first grid (M7 every 10.752 um, M8
+every 20 um and M9 every 10 um) dropped 3.96% on VDD, with the worst point
+inside ``u_port2``:
 
-- Mesh: a net's M8 and M9 pairs act as a sheet of R x pitch / width, 2.5
-  ohm/square on M9 and 5 (2.5 over the SRAM bands) on M8. A bump's drop is
-  about I R / 2 pi x ln(a / (sqrt(pi) r0)) with a = 50 um between a rail's
-  bumps and r0 = 8 um for the 16 um pad, a log term of 1.26.
-- Spine at 1.6 W/mm2: 5.7 mA a bump, 4.1 mV in the mesh and 0.9 mV on M7
-  between M8 pairs, about 5 mV (0.7 %).
-- SRAM rows along the north and south edges: 9 mW (12.9 mA) a bump with no
-  neighbour outside, counted as a half plane, 12.9 mV in the mesh, then
-  0.56 mV on M7, 0.1 mV in the V6 vias and 0.59 mV on the partitions' M6
-  between M7 pairs, about 14.2 mV (2.0 %).
+- M6 strap from the nearest M7 landing to its middle: I r d (P - d) / P
+  with r = 1.32 ohm/um, landings P = 10.752 um apart and d up to 5.8 um,
+  about 12 mV;
+- M8 and M9 mesh: one strap of each net under a 16 um pad and 2.5 to 5
+  ohm/square, about 15 mV by I R / 2 pi x ln(a / (sqrt(pi) r)).
 
-With M8 left at 20 um over the SRAM bands the edge estimate rises to about
-21 mV (3.0 %), over the budget, which is why the mesh is denser there.
-These figures are estimates; the analysis with the macro powers and the bump
-feed points decides.
+M7 pairs every strap period, phased as above, take the first term to about
+4 mV, and M8 and M9 pairs every 5.4 um (1.35 ohm/square, two or three
+straps under every pad) the second to about 3.5 mV. The sign-off analysis
+with the bump feed points gives 1.64% on VDD and 1.59% on VSS (run 015 and
+the top's partial sign-off run), within the top's 2.5%. Each partition
+measures its own share: 0.41% and 0.46% in ``afd_port``, 0.43% in
+``afd_fair``.
 
 Clocks and budgets
 ------------------
