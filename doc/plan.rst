@@ -605,3 +605,11 @@ The path from a descriptor pin to its verdict pin holds 18 registers: the pin
 register and the intake register in the top, the 14 stages of the port
 partition, and the retime and pin registers in the top. The latency is 18
 cycles against the specification's limit of 27.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3afad3d``, once every bench run passed, coverage
+reached its bar and the mutation run passed at the top. An RTL change after
+it needs a reason from a report, a review or a failing test, given in its
+commit and in a run record.
