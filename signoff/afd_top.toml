@@ -70,10 +70,10 @@ reason = "the reset synchronizers' asynchronous stages stay out of the scan chai
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0, "u_fair/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "the scan chains are stitched after placement; the RTL ties scan_out and the partitions' scan_in low, and a partition reads scan_in only while scan_en is high"
 
 # POWER
 # Bump feed points, written by flow/afd_top/bumps.tcl from the grid: each rail's bumps on a 50 um
