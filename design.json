@@ -83,7 +83,8 @@
       "+test=seeds",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=random"
+      "+test=random",
+      "+test=scrub"
     ]
   },
   "spec": "doc/plan.rst",

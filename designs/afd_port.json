@@ -71,7 +71,8 @@
       "+test=seeds",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=random"
+      "+test=random",
+      "+test=scrub"
     ],
     "instance": "dut.u_port0"
   },

@@ -47,7 +47,8 @@ First review
      - The scrubber skips a set held by a descriptor in stages 2 to 5, and
        drops its write if a descriptor reads or writes the set in between.
      - ``aging``: inserts and a hit at lag 23 across a tick against the
-       scrubber, checked by the model
+       scrubber, checked by the model; ``scrub``: a new flow in a stale way
+       that the scrubber has read and must still write
    * - 4
      - At line rate every SRAM edge is taken, so the scrubber never runs,
        and an idle flow's 8-bit epoch wraps to lag 0 with its old count.

@@ -70,8 +70,8 @@ Runs
 
 Each run starts with both resets low and releases them. Runs that need epoch
 ticks set ``EPOCH_CYCLES`` to 1,024. The figures are from Verilator on the
-full RTL, each the best of three on a shared machine. The eleven runs
-take 5.7 s together there, and all pass in both simulators.
+full RTL, each the best of three on a shared machine. The twelve runs
+take 6.5 s together there, and all pass in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,16 @@ take 5.7 s together there, and all pass in both simulators.
      -
      - 18,100
      - 0.7
+   * - ``scrub``
+     - ``SCRUB_POSITION`` of every way during the sweep (0), also after a
+       second reset; every pointer read back to back on idle ports until
+       it has wrapped past 255, and under a line-rate flow that holds one
+       set, each step bounded by the cycles between the reads; quotient
+       edges; collisions of a scrubber with new flows in its own set,
+       described below
+     - 3
+     - 33,200
+     - 0.8
 
 Near twins
 ----------
@@ -200,11 +210,46 @@ D wrongly finds A's entry instead, and the hit is dropped with a
 probability above 99.9%. Differences are drawn for each hash bit until they
 cover all 104 tuple bits between them.
 
+Scrubber collisions
+-------------------
+
+A scrubber only matters where it meets a descriptor on the same set, and
+at random such meetings are rare. The ``scrub`` run arranges them. Way p
+of port p is filled in every set but five, and the fill is left to go
+stale. Just before it does, four blocker flows in four of those sets take
+turns at line rate, each writing way p, so that way p has a read or a
+write in every cycle and its scrubber stands still. An opener, a flow in
+a blocker set that writes another way, then gives way p exactly one free
+cycle. After a free cycle the scrubber has either read its set (its
+pointer stays) or written it (its pointer moves on), so the bench reads
+``SCRUB_POSITION`` after each opener until the pointer stays. At that
+point the scrubber has read a stale word and must still write it.
+
+A new flow is then inserted into that stale way, and the scrubber must
+drop its write at the next free cycle. That cycle comes one to four slots
+later from a second opener or, in alternate rounds, from a gap that moves
+the stream by one cycle, so that it falls on either phase of the
+scrubber's wait. A flow in the next set sits in stage 2 at the free cycle
+of a third opener, so the scrubber must skip that set, and the pointer must
+read two sets further on. Both flows come back later on a queue with
+share 1, where a hit is dropped with a probability above 99.5% and a lost
+entry gives drop 0. Each port does this six times.
+
+Quotient edges
+--------------
+
+The draw of each descriptor is known to the model, so the bench can size
+a hit to land the quotient on it. A fresh flow is inserted with 16,383
+bytes on a queue with share 16,383, and its next packet is given the
+length that makes the quotient equal the coming draw, taking only draws
+whose last radix-4 digit is 0 or 1. The drop is then decided by the
+lowest quotient bits, and an error of one or two in them flips it.
+
 Mutants
 -------
 
-The sign-off mutation run draws 30 mutants over all modules and 20 in
-control logic. On the current bench it catches 27 of 30 and 20 of 20 (the
+The top's sign-off mutation run draws 30 mutants over all modules and 20
+in control logic. On the current bench it catches 27 of 30 and 20 of 20 (the
 bars are 26 and 14). Two survivors of the first draw got better tests: a
 scrubber writing the set after the stale one (``aging`` now checks that
 live neighbours of stale sets keep hitting) and a target register that never
@@ -230,6 +275,49 @@ because nothing they change reaches a pin:
 
 These were seen active in a probed copy of the RTL and are reasoned, not
 proved, to be invisible at the pins.
+
+The port partition's sign-off draws its own 30 and 20 mutants from the
+modules of ``afd_port`` and runs the same bench, with the partition where
+it stands in the top. Before the ``scrub`` run it caught 21 of 30 and 12 of
+20. With it the bench catches 24 of 30 and 20 of 20, so the draw over all
+modules is still below its bar of 26. Most of the scrubber survivors sit in
+logic that guards the same hazard twice. A descriptor that reads the set
+before the scrubber does holds it in stages 2 to 5, and one that reads it
+later is seen in stage 2 or by its posted write while the scrubber waits to
+write. Either check alone cancels the write. Six survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no pin shows it
+   * - ``afd_port_queues.sv``: bit 28 of a ``PACKETS`` increment stuck at 0
+     - needs 2^28 packets of one queue, about 540 million cycles at line
+       rate, far beyond any run
+   * - ``afd_port.sv``: ``flight_held`` of way 0 stuck at 1
+     - way 0 also skips the last descriptor's set while the port idles. A
+       stale word left there reads as invalid to every lookup and would only
+       show when its epoch wraps, 4,096 epochs (4.2 million cycles) later
+   * - ``afd_port_scrub.sv``: the stage-2 term of the write enable stuck at 1
+     - the scrubber may then write in the cycle after a descriptor has read
+       the set. That descriptor's own write comes later and rewrites the
+       way, or invalidates the same stale word
+   * - ``afd_port_scrub.sv``: the posted-write term of ``conflict`` stuck at 0
+       (way 0)
+     - a descriptor that writes the set after the scrubber's read either
+       held the set at the read or was in stage 2 after it, and both are
+       still checked
+   * - ``afd_port_scrub.sv``: bit 0 of the stage-3 set inverted in ``held``
+       (way 0)
+     - the scrubber may read a set whose descriptor is in stage 3. That
+       descriptor's posted write (the new word or the invalidation of the
+       same stale word) falls in the scrubber's wait and cancels it; a write
+       dropped by a merge is cancelled by the merging descriptor in stage 2
+   * - ``afd_port_lookup.sv``: ``s3_valid`` without reset
+     - the top's reset synchronizer holds the partition in reset for at
+       least two cycles, and the second reloads ``s3_valid`` from the
+       stage-2 valid, which is reset; stage 4 is reset in both
 
 Running
 -------
