@@ -54,3 +54,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-20,afd_port,views,,,,,,,obstructions cut back 0.05 um around the signal pins (545 rectangles)
 017,2026-12-20,afd_fair,views,,,,,,,obstructions cut back 0.05 um around the signal pins (442 rectangles)
 017,2026-12-20,afd_top,route,+25.2,0,+7.6,0,0,2228.0,on the cut-back abstracts; reset pins buffered; sign-off slack electrical clocks routing placement grid ir pass; hold buffers 9.9%
+018,2026-12-20,afd_top,signoff,+15.6,0,+7.4,0,7,2228,whole run; 25 pass; equiv and rtl on the partitions' scan inputs, 7 V4 spacing markers, levels, record
