@@ -16,6 +16,9 @@ import layout  # noqa: E402
 # and the cells that placement repair, the clock tree and hold repair add may
 # differ by a few percent from the growth that the outline allows for.
 UTILIZATION = (53.0, 55.0)
+# A placed layout has not yet gained the clock tree and the hold buffers, which
+# added about 3% to the routed utilization of both partitions (runs 014, 016).
+UTILIZATION_PLACED = (51.0, 55.0)
 ASPECT = {'afd_port': 1.5, 'afd_fair': 2.0}
 ASPECT_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
@@ -80,8 +83,11 @@ class Checker:
                          f"{self.fmt(self.m6_pitch // 2)}_mod_{self.fmt(self.m6_pitch)}")
 
         cells, macros, core_area, utilization = layout.utilization(design)
-        self.report.item(UTILIZATION[0] <= utilization <= UTILIZATION[1], 'utilization',
-                         f"{utilization:.2f}%", f"{UTILIZATION[0]}-{UTILIZATION[1]}%")
+        routed = any(net['wires'] for net in design.layout.nets.values())
+        band = UTILIZATION if routed else UTILIZATION_PLACED
+        name = 'utilization' if routed else 'utilization_placed'
+        self.report.item(band[0] <= utilization <= band[1], name,
+                         f"{utilization:.2f}%", f"{band[0]}-{band[1]}%")
         self.areas = (cells, macros, core_area)
 
         # the flow's own outline settings

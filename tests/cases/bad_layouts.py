@@ -187,7 +187,7 @@ CASES = [
     ('port_pin_north', 'afd_port', FLOORPLAN, pin_to_north, 'pin_side_all', []),
     ('port_out_pin_west', 'afd_port', FLOORPLAN, out_pin_west, 'pin_order_fs_cfg_before_out', []),
     ('port_cell_in_halo', 'afd_port', FLOORPLAN, cell_in_halo, 'keepout_macro_halo', []),
-    ('port_rows_removed', 'afd_port', FLOORPLAN, fewer_rows, 'utilization', []),
+    ('port_rows_removed', 'afd_port', FLOORPLAN, fewer_rows, 'utilization_placed', []),
     ('port_die_wider', 'afd_port', FLOORPLAN, wider_die, 'aspect_ratio', []),
     ('port_chain_broken', 'afd_port', FLOORPLAN, break_chain, 'scan_chains_connected', []),
     ('port_chain_cross_domain', 'afd_port', FLOORPLAN, cross_domain, 'scan_clock_domains', []),
