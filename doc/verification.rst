@@ -319,6 +319,20 @@ write. Either check alone cancels the write. Six survive:
        least two cycles, and the second reloads ``s3_valid`` from the
        stage-2 valid, which is reset; stage 4 is reset in both
 
+Known weaknesses
+----------------
+
+- An entry that is neither written nor scrubbed reads as young again once
+  its 12-bit epoch wraps, 4,096 epochs (4.2 million cycles at the shortest
+  epoch) after its last update. Two mechanisms prevent that: the per-way
+  scrubbers and the invalidation of a set's stale ways in every descriptor
+  write. A stale way already behaves like an invalid one, so neither shows
+  at the pins before the wrap, and no run of the bench's length reaches it.
+  The runs exercise both paths, but a design without either would pass
+  them.
+- The same holds for an idle port's epoch: ``in_epoch`` is registered in
+  every cycle, and only a run past the wrap would show a frozen copy.
+
 Running
 -------
 
