@@ -4,6 +4,8 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 PNR_EXE ?= laypnr
 PNR = $(PNR_EXE) -exit
+# Procedures around the layout tool's own commands, sourced by the flow's stage scripts
+PNR_PROCS = tools/route_repair.tcl
 THREADS ?= 4
 
 SYNTH_VERSION := $(shell $(SYNTH) --version)
