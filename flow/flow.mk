@@ -8,7 +8,7 @@ BUILD ?= build
 PNR_PARTITIONS := afd_port afd_fair
 PNR_LEVELS := $(PNR_PARTITIONS) afd_top
 PNR_CORNERS := SS TT FF
-FLOW_COMMON := $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(filter-out $(addprefix flow/common/,abstract.tcl picture.tcl export.tcl),$(wildcard flow/common/*.tcl))
 # Scripts that only the top or only the partitions source stay out of the
 # other level's inputs.
 FLOW_TOP_ONLY := $(filter flow/common/top_%.tcl,$(FLOW_COMMON))
@@ -26,7 +26,7 @@ view_prefix = $(BUILD)/$(1)/views/$(1)
 BLOCK_VIEWS := $(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)).lef \
   $(foreach corner,$(PNR_CORNERS),$(call view_prefix,$(block))_$(corner).lib))
 
-stage_env = BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+stage_env = BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) PNR_PROCS="$(PNR_PROCS)" \
   BLOCKS="$(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)))"
 
 define check_runner
@@ -66,7 +66,7 @@ $(eval $(call stage_rules,afd_top,place,$(BUILD)/afd_top/pdn.odb $(call sdc_inpu
 # Partitions go on from placement to the routed database.
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place.odb $(call sdc_inputs,$(level)))))
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts.odb $(call sdc_inputs,$(level)))))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt.odb $(call sdc_inputs,$(level)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt.odb $(call sdc_inputs,$(level)) $(PNR_PROCS))))
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),final,$(BUILD)/$(level)/route.odb $(call sdc_inputs,$(level)))))
 
 # PARTITION VIEWS

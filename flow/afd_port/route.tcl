@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+source $::env(PNR_PROCS)
 source flow/common/timing.tcl
 source flow/common/m6_tracks.tcl
 source flow/common/outline.tcl
@@ -18,9 +19,8 @@ check_m6_tracks
 
 # REPAIR ON EXTRACTED WIRES
 set extraction_rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin 0 -hold_margin 8 \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]
+repair_on_extracted_wires 0 8 [list -ext_model_file $extraction_rules] \
+  [list -bottom_routing_layer M2 -top_routing_layer M6]
 check_m6_tracks
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+source $::env(PNR_PROCS)
 source flow/common/timing.tcl
 source flow/common/top_route.tcl
 
@@ -22,9 +23,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 
 # REPAIR ON EXTRACTED WIRES
 set extraction_rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900]
+repair_on_extracted_wires 0 5 [list -ext_model_file $extraction_rules] \
+  [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900]
 
 # The keep-outs go before the checks and the final database, so that the
 # grid's M7 straps over the partitions are not read as shorts and the DEF
