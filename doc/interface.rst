@@ -4,8 +4,10 @@ Interface
 THIES-AFD judges the packets of one 1.6 Tb/s egress pipe. Each of its four
 ports presents a descriptor and receives a verdict (the handle and a drop
 bit) exactly 18 cycles later. This document gives what is seen at the pins
-and registers of ``afd_top``, fully enough to verify the block from. The
-algorithms behind the verdict are in the plan (section "Port partition").
+and registers of ``afd_top``, fully enough to verify the block from, and in
+section "Port partition" the pins of one port partition as the top drives
+them. The algorithms behind the verdict are in the plan (section "Port
+partition").
 
 Cycles are counted on ``clk``. "Cycle n" is the interval that follows rising
 edge n. A signal "in cycle n" is driven during that cycle and sampled at edge
@@ -407,6 +409,310 @@ progress completes in the core domain and may or may not take effect, but it
 is never acknowledged. The first request after the release waits until the
 core domain has finished that access, and is then served with its own data.
 Configuration held in the core domain is not changed by ``mgmt_rst_n``.
+
+Port partition
+--------------
+
+``afd_port`` holds one port's flow table, divider and per-queue state. The
+top instantiates it four times (``u_port0`` to ``u_port3``) with the same
+connections, apart from each port's own descriptor, verdict, broadcast valid
+and request lines. This section gives its pins as the top drives them, so
+that the partition can be verified alone. Cycle numbers here are counted at
+the partition's pins. The top adds two registers before ``in_*`` and two
+after ``out_*``, so cycle c at ``dscP_valid`` is cycle c + 2 at
+``in_valid``. Every pin is registered inside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Pin
+     - Direction
+     - Function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - reset, active low, synchronous to ``clk``
+   * - ``scan_en``
+     - in
+     - shift mode, low in functional operation
+   * - ``scan_in[3:0]``
+     - in
+     - chain inputs, not read in the RTL
+   * - ``scan_out[3:0]``
+     - out
+     - chain outputs, tied to 0 in the RTL. After scan insertion each shows
+       the last flop of its chain, so a functional testbench does not check
+       them.
+   * - ``in_valid``
+     - in
+     - a descriptor in this cycle
+   * - ``in_tuple[103:0]``
+     - in
+     - five-tuple of the flow
+   * - ``in_length[13:0]``
+     - in
+     - packet length in bytes
+   * - ``in_queue[3:0]``
+     - in
+     - local queue
+   * - ``in_handle[15:0]``
+     - in
+     - opaque handle, returned on ``out_handle``
+   * - ``in_sample``
+     - in
+     - sample bit. A miss is inserted only when it is 1.
+   * - ``in_random[15:0]``
+     - in
+     - drop draw
+   * - ``in_epoch[11:0]``
+     - in
+     - current epoch number, valid in every cycle
+   * - ``out_valid``
+     - out
+     - a verdict in this cycle
+   * - ``out_handle[15:0]``
+     - out
+     - handle of the verdict
+   * - ``out_drop``
+     - out
+     - drop bit of the verdict
+   * - ``fs_valid``
+     - in
+     - a share broadcast for this port
+   * - ``fs_queue[3:0]``
+     - in
+     - local queue of the broadcast
+   * - ``fs_share[23:0]``
+     - in
+     - new fair share of that queue
+   * - ``cfg_req``
+     - in
+     - register request
+   * - ``cfg_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr[11:0]``
+     - in
+     - word offset in the port's register block (bits 11:0 of ``reg_addr``)
+   * - ``cfg_wdata[31:0]``
+     - in
+     - write data, not used, since every register of the port is read-only
+   * - ``cfg_ack``
+     - out
+     - answer to a request, one cycle
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid with ``cfg_ack``
+
+In the rest of this section R is the first cycle in which ``rst_n`` is high
+after a reset.
+
+Descriptors at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor is a cycle with ``in_valid`` high. The partition uses
+``in_tuple``, ``in_length``, ``in_queue``, ``in_sample`` and ``in_random``
+in that cycle only, and the value of ``in_epoch`` in that cycle is the
+descriptor's epoch. The top computes
+``in_sample`` (the sample draw is below SAMPLE_PROBABILITY) and
+``in_random`` (the drop draw) from its LFSRs, but any values are legal here.
+
+- The top passes descriptors on with the spacing they had at its pins, so
+  ``in_valid`` may be high in consecutive cycles. The partition checks the
+  spacing itself. A descriptor in a cycle after R whose previous cycle also
+  had ``in_valid`` high is a protocol error.
+- There is no length check. Every value of ``in_length``, 0 included, is a
+  length.
+- A queue at or above ``QUEUES_PER_PORT`` is a queue error. With 16 queues
+  and a 4-bit ``in_queue`` none can occur, and QUEUE_ERRORS stays 0.
+
+A table descriptor is one that is neither kind of error and comes in cycle
+R + 256 or later. Only table descriptors read or write the flow table, and
+any two of them are at least two cycles apart.
+
+Verdicts at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency from ``in_valid`` to ``out_valid`` is 14 cycles. Outside the
+reset window given below, the outputs in every cycle n are:
+
+- ``out_valid`` equals ``in_valid`` in cycle n - 14. Every descriptor gets
+  exactly one verdict, errors and sweep bypasses included.
+- ``out_handle`` equals ``in_handle`` in cycle n - 14, whether or not
+  ``in_valid`` was high, and through resets too, since the handle path has
+  neither reset nor enable. It is therefore known from 14 cycles after the
+  testbench first drives ``in_handle``.
+- ``out_drop`` is 0 whenever ``out_valid`` is 0.
+
+A table descriptor looks up and updates the table as the plan gives it
+(sections "Flow table" and "Pipeline"), with its own ``in_epoch``,
+``in_length`` and ``in_sample``, as if each table descriptor wrote
+the table at once in its own cycle. For a hit, with rate the updated counter
+and fair the share of its queue::
+
+    drop = (rate > fair) and (in_random >= floor(fair x 2^16 / rate))
+
+Misses, protocol errors, queue errors and sweep bypasses give drop 0.
+
+An entry whose lag has once reached 24 never hits again, even when its
+12-bit epoch field would later give a lag below 24, because a scrubber
+invalidates it first (see "Epoch rule"). A reference model should therefore
+count epochs without the modulo when it computes staleness.
+
+Share broadcast
+~~~~~~~~~~~~~~~
+
+``fs_valid`` in cycle b sets the share of queue ``fs_queue`` to
+``fs_share``. Descriptors in cycle b + 1 or later use the new share, and so
+does a FAIR_SHARE read requested in cycle b + 1 or later. A descriptor of
+that queue in cycle b itself still uses the old share. A broadcast to a
+queue at or above ``QUEUES_PER_PORT`` is ignored. The top registers the
+broadcast of ``afd_fair`` once in the spine and raises ``fs_valid`` only at
+the port that owns the queue, at most once a cycle over all four ports, and
+drives ``fs_queue`` and ``fs_share`` in common to all of them. The partition
+itself accepts a broadcast in every cycle.
+
+Configuration bus at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_req`` is sampled in every cycle, together with ``cfg_write`` and
+``cfg_addr``. A request in cycle t is answered by ``cfg_ack`` in cycle
+t + 2. For a read, ``cfg_rdata`` carries the register's value in cycle
+t + 1. A write changes nothing and returns 0. ``cfg_rdata`` is 0 in every
+cycle in which no read is acknowledged. Every request gets its own
+acknowledge, so requests may come in consecutive cycles, although the top
+raises ``cfg_req`` for one cycle and waits for ``cfg_ack`` before the next
+access. ``cfg_addr`` is decoded in full. The registers are those of the
+port partition's table under "Registers", at these offsets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - ``cfg_addr``
+     - Register
+     - Reset
+     - A read requested in cycle t returns
+   * - 0x000
+     - STATUS
+     - 0
+     - 1 when t is R + 256 or later
+   * - 0x004 + w
+     - SCRUB_POSITION[w]
+     - 0
+     - the pointer in cycle t + 1
+   * - 0x008, 0x009
+     - PROTOCOL_ERRORS, QUEUE_ERRORS
+     - 0
+     - count of such verdicts up to cycle t + 1
+   * - 0x100 + q
+     - FAIR_SHARE[q]
+     - 0xFFFFFF
+     - share from the last broadcast up to cycle t - 1, or 0xFFFFFF if
+       there was none since the reset
+   * - 0x200 + q, 0x300 + q
+     - PACKETS[q], DROPS[q]
+     - 0
+     - count of such verdicts up to cycle t + 1
+   * - any other
+     -
+     -
+     - 0
+
+A verdict counts in the cycle in which it is on ``out_valid``. Queues q run
+from 0 to ``QUEUES_PER_PORT`` - 1.
+
+Epoch rule
+~~~~~~~~~~
+
+The scrubbers read ``in_epoch`` in every cycle, so it must be valid in
+every cycle, whether or not a descriptor comes. A scrubber uses the memory
+of its way only in a free cycle, one in which no table descriptor reads the
+table and no posted write goes to that way. A table descriptor in cycle c
+reads all four ways in cycle c + 1 and writes in cycle c + 4, or in c + 5
+if another table descriptor comes in cycle c + 3. That write invalidates the
+stale ways of its set and stores its new word, if it has one. The new word
+is not written when the table descriptor two cycles before the write cycle
+has the same set and tag, because that descriptor writes the merged word.
+The scrubber of way w works on the set p that its pointer names:
+
+- In a free cycle n it skips p when p is the set of a table descriptor in
+  cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5 whose write falls in
+  cycle n. Otherwise it reads p.
+- In the cycle after the read it checks the word. A word that is not valid,
+  or whose lag against ``in_epoch`` of the read cycle is below 24, is left.
+- A stale word is written invalid in the next free cycle, unless a table
+  descriptor has read set p since the scrubber's read.
+- The pointer moves on (255 wraps to 0) at the end of the skip, check or
+  write cycle.
+
+When no table descriptor has come and no word has been stale since the
+sweep, the pointer in cycle n is floor((n - R - 257) / 2) modulo 256.
+
+A set costs a scrubber at most two cycles when skipped, three when left and
+five when written, as long as its way is free at least every other cycle.
+That holds for any traffic in which descriptors do not write the way, at
+full load as well, so a pass over 256 sets takes at most 1,280 cycles
+(1,024 at exactly one table descriptor every two cycles). An entry turns
+stale 24 increments after its last write and would look live again 4,096
+increments after it. In between it must meet its scrubber twice, because
+the first visit may find a descriptor in the set whose older epoch still
+sees the entry live. Two passes and the pipeline take about 2,570 cycles,
+less than 4,072 increments at one a cycle take, so ``in_epoch`` may
+increment in every cycle.
+
+- The fastest legal advance is one increment in every cycle.
+- ``in_epoch`` may also step by more than one. A step of k acts as k
+  increments at once, and lag and decay follow the difference modulo
+  4,096. The sum of the steps over any 2,600 consecutive cycles must stay
+  at or below 4,000, so a step back (an advance of 4,096 minus its size) is
+  never legal.
+- A way that is written in every write cycle has no free cycle, and its
+  scrubber stops. That needs one table descriptor every two cycles, each of
+  which writes the same way, for example two flows of that way taking
+  turns. A stale entry of that way in a set that the traffic does not touch
+  then reads as live once its epoch field comes round. A run that keeps a
+  way busy like this for S consecutive cycles, with E cycles between
+  increments, must keep 2,570 + S below 4,072 x E.
+
+The top advances ``in_epoch`` by one every EPOCH_CYCLES cycles, at least
+1,024, far inside this rule.
+
+Reset and sweep at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is sampled at every rising edge by one flop, and the logic acts on
+that flop's output, so outputs follow ``rst_n`` two cycles later. Let A be
+the first cycle in which ``rst_n`` is low. A reset of one cycle (R = A + 1)
+is enough.
+
+- ``out_valid``, ``out_drop``, ``cfg_ack`` and ``cfg_rdata`` are 0 from
+  cycle A + 2 to R + 1. In cycles A and A + 1 they are still those of
+  normal operation.
+- Descriptors in cycles A - 12 to R - 1 get no verdict, so ``out_valid``
+  stays low until cycle R + 14 at the earliest. A descriptor in cycle R is
+  accepted and is never a protocol error.
+- Requests in cycles A to R - 1 get no acknowledge. A request in cycle
+  A - 1 is still answered in cycle A + 1, with the register values of
+  cycle A.
+- In cycle A + 2 the counters clear, every share returns to 0xFFFFFF, and
+  STATUS and the scrubber pointers return to 0. Broadcasts before cycle R
+  are lost.
+- The sweep writes zeros to set i of all four ways in cycle R + 1 + i, 256
+  cycles in all. Descriptors in cycles R to R + 255 bypass the table with
+  drop 0 and are counted as usual. STATUS bit 0 is 1 from cycle R + 257,
+  and the scrubbers start in that cycle with every pointer at 0.
+
+The top drives ``rst_n`` from its reset synchronizer, so it changes only
+after a rising edge of ``clk`` and, once low, stays low for at least two
+cycles. The top's own registers are reset from cycle A + 1, so it holds
+``in_valid`` low from A + 1 to R + 1 and ``fs_valid`` and ``cfg_req`` low
+from A + 1 to R. It may still present a descriptor, broadcast or request in
+cycle A, which the partition loses. In the terms of the block's own
+resets, A is cycle a + 1 and R is cycle r + 3.
 
 Scan
 ----

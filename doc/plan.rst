@@ -246,12 +246,14 @@ and write. The pointer then moves on. SCRUB_POSITION gives the pointers.
 A descriptor writes one way with a new word, so three SRAMs are idle in
 every write cycle, and every SRAM is idle in every read-free, write-free
 cycle. A scrubber can stall only while every write cycle of its port writes
-its own way. That way is then the one being refreshed, and each write to a
-set also invalidates the set's other stale ways, so a dead entry in a set
-that a busy flow holds is cleared by that flow's own writes. An entry that is
-neither written nor scrubbed would read as young again after 4,096 epochs
-(3.5 ms at the shortest epoch); the two mechanisms together leave no such
-case.
+its own way, for example when two flows of that way take turns at full rate.
+Each write to a set also invalidates the set's other stale ways, so a dead
+entry in a set that a busy flow holds is cleared by that flow's own writes.
+A dead entry of the stalled way in any other set is not. An entry that is
+neither written nor scrubbed reads as young again after 4,096 epochs (3.5 ms
+at the shortest epoch), so a stall of that length lets such an entry hit
+again. This needs every table write of one port to land in one way for 3.5
+ms, and it is listed as a known weakness in the verification notes.
 
 Divider and drop
 ~~~~~~~~~~~~~~~~
@@ -423,7 +425,7 @@ on the west and east edges, and M5 and M7 on the north and south edges.
      - south
      - 305
      - ``in_*`` (168) from 2 to 44 % of the width, ``fs_*`` (29) to 49 %,
-       ``clk`` at the centre, ``rst_n`` and scan (9) to 55 %, ``cfg_*``
+       ``clk`` at the centre, ``rst_n`` and scan (10) to 55 %, ``cfg_*``
        (79) to 84 %, ``out_*`` (18) from 86 to 98 %
    * - ``afd_fair``
      - north
@@ -432,7 +434,7 @@ on the west and east edges, and M5 and M7 on the north and south edges.
    * - ``afd_fair``
      - south
      - 121
-     - ``fs_*`` (31) from 14 to 44 %, reset and scan (9), ``clk`` at the
+     - ``fs_*`` (31) from 14 to 44 %, reset and scan (10), ``clk`` at the
        centre, ``cfg_*`` (79) from 52 to 96 %
    * - ``afd_top``
      - west
