@@ -31,32 +31,14 @@
     "sync": true
   },
   "bench": {
-    "top": "afd_tb",
+    "top": "afd_port_tb",
     "files": [
-      "rtl/afd_sync.sv",
-      "rtl/afd_reset_sync.sv",
-      "rtl/afd_rf_64x64.sv",
-      "rtl/afd_fair_broadcast.sv",
-      "rtl/afd_fair_config.sv",
-      "rtl/afd_fair_datapath.sv",
-      "rtl/afd_fair_depth.sv",
-      "rtl/afd_fair_engine.sv",
-      "rtl/afd_fair_init.sv",
-      "rtl/afd_fair.sv",
-      "rtl/afd_top_broadcast.sv",
-      "rtl/afd_top_crossing_core.sv",
-      "rtl/afd_top_crossing_mgmt.sv",
-      "rtl/afd_top_depth.sv",
-      "rtl/afd_top_epoch.sv",
-      "rtl/afd_top_intake.sv",
-      "rtl/afd_top_registers.sv",
-      "rtl/afd_top_verdict.sv",
-      "rtl/afd_top.sv",
       "model/afd_model.sv",
-      "tb/afd_tb.sv"
+      "tb/port/afd_port_model.sv",
+      "tb/port/afd_port_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb/port"
     ],
     "data": [],
     "seconds": 40,
@@ -64,17 +46,16 @@
       "+test=workload",
       "+test=forward",
       "+test=aging",
+      "+test=wrap",
       "+test=sweep",
       "+test=errors",
       "+test=registers",
-      "+test=depth",
-      "+test=seeds",
-      "+test=core_reset",
-      "+test=mgmt_reset",
-      "+test=random",
+      "+test=reset",
+      "+test=shares",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=scrub"
-    ],
-    "instance": "dut.u_port0"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/afd_model.sv",

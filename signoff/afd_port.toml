@@ -37,11 +37,6 @@ sdc = ["constraints/afd_port.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# for the top's bench, which runs this partition where it stands
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata"]
