@@ -580,8 +580,9 @@ Configuration bus at the partition
 
 ``cfg_req`` is sampled in every cycle, together with ``cfg_write`` and
 ``cfg_addr``. A request in cycle t is answered by ``cfg_ack`` in cycle
-t + 2. For a read, ``cfg_rdata`` carries the register's value in cycle
-t + 1. A write changes nothing and returns 0. ``cfg_rdata`` is 0 in every
+t + 2. For a read, ``cfg_rdata`` comes with ``cfg_ack`` and holds the
+register's value as it stood in cycle t + 1. A write changes nothing and
+returns 0. ``cfg_rdata`` is 0 in every
 cycle in which no read is acknowledged. Every request gets its own
 acknowledge, so requests may come in consecutive cycles, although the top
 raises ``cfg_req`` for one cycle and waits for ``cfg_ack`` before the next
@@ -641,13 +642,15 @@ The scrubber of way w works on the set p that its pointer names:
 
 - In a free cycle n it skips p when p is the set of a table descriptor in
   cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5 whose write falls in
-  cycle n. Otherwise it reads p.
+  cycle n. A descriptor of cycle n - 5 that has no new word and no stale way
+  writes nothing and holds no set. Otherwise the scrubber reads p.
 - In the cycle after the read it checks the word. A word that is not valid,
   or whose lag against ``in_epoch`` of the read cycle is below 24, is left.
 - A stale word is written invalid in the next free cycle, unless a table
   descriptor has read set p since the scrubber's read.
 - The pointer moves on (255 wraps to 0) at the end of the skip, check or
-  write cycle.
+  write cycle. When the write is cancelled, the pointer moves at the end of
+  the free cycle that would have carried it.
 
 When no table descriptor has come and no word has been stale since the
 sweep, the pointer in cycle n is floor((n - R - 257) / 2) modulo 256.

@@ -245,6 +245,103 @@ length that makes the quotient equal the coming draw, taking only draws
 whose last radix-4 digit is 0 or 1. The drop is then decided by the
 lowest quotient bits, and an error of one or two in them flips it.
 
+Port partition bench
+--------------------
+
+``afd_port_tb`` drives one ``afd_port`` alone, as the interface's section
+"Port partition" specifies its pins, and is the bench of the partition's
+sign-off. Its model (package ``afd_port_model_pkg``) takes the flow table,
+hashes and verdict type of the top-level model, counts epochs without the
+12-bit wrap, and steps the four scrubbers cycle by cycle from the epoch
+rule of the interface, so every ``SCRUB_POSITION`` read has one right
+value. The bench drives ``in_epoch``, ``in_sample``, ``in_random`` and the
+share broadcast directly.
+
+From cycle 2 on the bench compares ``out_valid``, ``out_drop``,
+``cfg_ack`` and ``cfg_rdata`` in every cycle, and ``out_handle`` with
+``in_handle`` 14 cycles earlier, valid or not and through resets.
+``cfg_rdata`` must be 0 in every cycle without an acknowledged read, and
+every read must return its exact value: counters as of the cycle after the
+request, the scrubber pointers, ``FAIR_SHARE`` and ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 9 7
+
+   * - Run
+     - Covers
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - one descriptor every two cycles with elephants and mice, a share pass
+       every 256 cycles, epoch ticks and register reads under traffic; 500
+       verdicts per 1,000 cycles at a latency of 14. Its activity gives the
+       partition's power
+     - 10,617
+     - 0.14
+   * - ``forward``
+     - a full set, one flow at spacings of 2, 3 and 4 cycles, ticks at every
+       phase, epoch steps of several increments, near twins on all 35 hash
+       bits, 240 quotient edges with the draw at q - 1, q and q + 1
+     - 13,528
+     - 0.07
+   * - ``aging``
+     - saturation, lag 23 against 24, stale tags that miss, stale inserts
+       read before a scrubber reaches them, live words that keep hitting
+       after the scrubbers pass, an idle port across epochs
+     - 27,263
+     - 0.18
+   * - ``wrap``
+     - over 4,096 epochs at one increment a cycle with traffic: 96 stale
+       flows miss after the wrap. An idle port whose last set holds four
+       words, with epoch steps of 3. A busy way held for 1,400 cycles,
+       inside the epoch rule, still scrubbed before the wrap
+     - 11,830
+     - 0.07
+   * - ``sweep``
+     - descriptors from R, the bypass and table boundary at R + 255 and
+       R + 256, ``STATUS`` and the pointers read in every cycle around
+       R + 256, resets of one and two cycles, no table content surviving a
+       reset
+     - 2,318
+     - 0.01
+   * - ``errors``
+     - descriptors in consecutive cycles, errors that would have hit, all
+       16 queues, lengths 0 and 16,383
+     - 4,692
+     - 0.04
+   * - ``registers``
+     - the whole map and its aliases, writes that return 0 and change
+       nothing, 40 requests in consecutive cycles under traffic
+     - 2,728
+     - 0.02
+   * - ``reset``
+     - 24 resets of one to four cycles in mid-traffic, requests from A - 2
+       to R + 1, broadcasts and descriptors in the cycles around each
+       release
+     - 12,643
+     - 0.09
+   * - ``shares``
+     - a broadcast used from the next cycle in both directions,
+       ``FAIR_SHARE`` read in the cycles around it, a broadcast every cycle
+     - 4,557
+     - 0.03
+   * - ``random`` (seeds 1 and 2)
+     - random gaps, early descriptors, share passes and register traffic
+     - 12,418
+     - 0.11
+   * - ``scrub``
+     - pointers that wrap while idle and skip a held set, collision rounds
+       on all four ways, a table read in the scrubber's check cycle
+     - 11,669
+     - 0.10
+
+The runs take under a second together in Verilator. The sign-off run of
+the partition (run 021) gives coverage of 98.5 % of lines and 97.0 % of
+branches. Of the four points left, one is the queue-error count, which 16
+queues cannot reach, one is a ``default`` arm of the scrubber's phase, and
+two are the conflict arm named under "Known weaknesses".
+
 Mutants
 -------
 
@@ -277,14 +374,13 @@ These were seen active in a probed copy of the RTL and are reasoned, not
 proved, to be invisible at the pins.
 
 The port partition's sign-off draws its own 30 and 20 mutants from the
-modules of ``afd_port`` and runs the same bench, with the partition where
-it stands in the top. Before the ``scrub`` run it caught 21 of 30 and 12 of
-20. With it the bench catches 24 of 30 and 20 of 20, so the draw over all
-modules is still below its bar of 26. Most of the scrubber survivors sit in
-logic that guards the same hazard twice. A descriptor that reads the set
-before the scrubber does holds it in stages 2 to 5, and one that reads it
-later is seen in stage 2 or by its posted write while the scrubber waits to
-write. Either check alone cancels the write. Six survive:
+modules of ``afd_port``, and since run 021 it runs the partition's own bench
+(section "Port partition bench"). The top-level bench, with the partition
+where it stands, caught 24 of 30 and 20 of 20 there. The partition bench
+catches 27 of 30 and 20 of 20 (bars 26 and 14). Its one-cycle resets catch
+a lost reset of ``s3_valid``, its epoch wrap catches a scrubber that skips
+the idle port's last set, and its exact ``SCRUB_POSITION`` checks catch a
+wrong set compare in the scrubber's hold. Three survive:
 
 .. list-table::
    :header-rows: 1
@@ -293,45 +389,43 @@ write. Either check alone cancels the write. Six survive:
    * - Mutant
      - Why no pin shows it
    * - ``afd_port_queues.sv``: bit 28 of a ``PACKETS`` increment stuck at 0
-     - needs 2^28 packets of one queue, about 540 million cycles at line
-       rate, far beyond any run
-   * - ``afd_port.sv``: ``flight_held`` of way 0 stuck at 1
-     - way 0 also skips the last descriptor's set while the port idles. A
-       stale word left there reads as invalid to every lookup and would only
-       show when its epoch wraps, 4,096 epochs (4.2 million cycles) later
-   * - ``afd_port_scrub.sv``: the stage-2 term of the write enable stuck at 1
-     - the scrubber may then write in the cycle after a descriptor has read
-       the set. That descriptor's own write comes later and rewrites the
-       way, or invalidates the same stale word
-   * - ``afd_port_scrub.sv``: the posted-write term of ``conflict`` stuck at 0
-       (way 0)
-     - a descriptor that writes the set after the scrubber's read either
-       held the set at the read or was in stage 2 after it, and both are
-       still checked
-   * - ``afd_port_scrub.sv``: bit 0 of the stage-3 set inverted in ``held``
-       (way 0)
-     - the scrubber may read a set whose descriptor is in stage 3. That
-       descriptor's posted write (the new word or the invalidation of the
-       same stale word) falls in the scrubber's wait and cancels it; a write
-       dropped by a merge is cancelled by the merging descriptor in stage 2
-   * - ``afd_port_lookup.sv``: ``s3_valid`` without reset
-     - the top's reset synchronizer holds the partition in reset for at
-       least two cycles, and the second reloads ``s3_valid`` from the
-       stage-2 valid, which is reset; stage 4 is reset in both
+     - needs 2^28 verdicts of one queue, about 537 million cycles at line
+       rate, and the counter cannot be preset
+   * - ``afd_port_scrub.sv``: ``~stage2_on_set`` stuck at 1 in the write
+       enable
+     - the scrubber then invalidates the stale word in the cycle after a
+       descriptor read it. That descriptor's own write, two or three cycles
+       later, stores its new word in that way or writes the same word
+       invalid, and lookups in between see the forwarded word. The pointer
+       moves at the end of the same cycle in both cases
+   * - ``afd_port_scrub.sv``: the posted-write term of ``conflict`` stuck
+       at 0
+     - a descriptor that read the set before the scrubber is covered by the
+       skip rule unless its write has already landed, and one that reads it
+       later is caught by the stage-2 term, so this term never cancels a
+       write alone
+
+These are reasoned from the interface and the probed runs, not proved.
 
 Known weaknesses
 ----------------
 
-- An entry that is neither written nor scrubbed reads as young again once
-  its 12-bit epoch wraps, 4,096 epochs (4.2 million cycles at the shortest
-  epoch) after its last update. Two mechanisms prevent that: the per-way
-  scrubbers and the invalidation of a set's stale ways in every descriptor
-  write. A stale way already behaves like an invalid one, so neither shows
-  at the pins before the wrap, and no run of the bench's length reaches it.
-  The runs exercise both paths, but a design without either would pass
-  them.
-- The same holds for an idle port's epoch: ``in_epoch`` is registered in
-  every cycle, and only a run past the wrap would show a frozen copy.
+- A scrubber stalls while every table write of its port lands in its own
+  way, for example two flows of that way taking turns at line rate. A stale
+  word of that way in any other set then stays, and once the stall has
+  lasted 4,096 epochs (4.2 million cycles, 3.5 ms, at the shortest epoch)
+  it reads as young again and hits. A run of the partition bench outside the
+  epoch rule of the interface (an increment every 8 cycles, about 33,000
+  cycles of such traffic) returned the dead word as a hit with drop 1. The
+  run was removed, since its inputs break the partition's rule, and no run
+  at the top reaches that length.
+- The top-level bench reaches no epoch wrap, so at the top the scrubbers,
+  the invalidation of stale ways and the per-cycle ``in_epoch`` register
+  are shown only by the partition bench's ``wrap`` run.
+- The ``if (conflict)`` arm of the scrubber is never taken in any run. The
+  partition model counts 61 cancelled scrubber writes in ``scrub``, and the
+  RTL's pointer matches each of them, so those writes are cancelled by the
+  hold or stage-2 terms before the conflict check is reached.
 
 Running
 -------
