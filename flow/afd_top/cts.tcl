@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 source flow/common/timing.tcl
 source flow/common/outline.tcl
 source flow/common/top_clock.tcl
+source flow/common/top_hold.tcl
 
 read_corner_libraries {SS FF}
 foreach corner {SS FF} {
@@ -104,8 +105,11 @@ estimate_parasitics -placement
 
 # LATENCY AIMS
 # Partition clock pins at 250 ps (afd_port) and 280 ps (afd_fair), the top's
-# registers at 450 ps on average, all at SS.
-set aims {u_port0 250 u_port1 250 u_port2 250 u_port3 250 u_fair 280}
+# registers at 450 ps on average, all at SS. The east ports sit farthest from
+# the descriptor pins on the west edge, and their descriptor wires detour
+# round u_fair when the lower spine gap is full, so their clock comes 30 ps
+# later. Their own outputs go east and keep ample setup.
+set aims {u_port0 250 u_port1 280 u_port2 250 u_port3 280 u_fair 280}
 dict for {name aim} $aims {
   set added [clock_delay_to [dict get $branches $name] $aim $delay_cell \
     [list clock_arrival $name/clk]]
@@ -131,7 +135,7 @@ report_stage_timing cts_tree
 
 # REPAIR
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 source flow/common/settings.tcl
 source flow/common/timing.tcl
 source flow/common/top_route.tcl
+source flow/common/top_hold.tcl
 
 read_corner_libraries {SS FF}
 foreach corner {SS FF} {
@@ -23,7 +24,7 @@ report_stage_timing grt_first
 # REPAIR ON ROUTED ESTIMATES
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -205,5 +205,11 @@ if {$corner eq "SS"} {
   write_abstract_lef $views/$design.lef
   exact_obstructions $views/$design.lef M6 0
   exact_obstructions $views/$design.lef M5 1.0
+  # The partition drops from each M5 pin to M4 with a V4 cut right behind the
+  # pin's end. The top reaches the same pin through its own V4, and without
+  # these cuts in the abstract it put the two 24 nm apart (33 nm rule). V5
+  # cuts stay out: one inside a pin's own shape reads to the router as a
+  # short between the pin's net and the obstruction.
+  exact_obstructions $views/$design.lef V4 1.0
   clear_pins $views/$design.lef
 }
