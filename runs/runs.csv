@@ -55,3 +55,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-20,afd_fair,views,,,,,,,obstructions cut back 0.05 um around the signal pins (442 rectangles)
 017,2026-12-20,afd_top,route,+25.2,0,+7.6,0,0,2228.0,on the cut-back abstracts; reset pins buffered; sign-off slack electrical clocks routing placement grid ir pass; hold buffers 9.9%
 018,2026-12-20,afd_top,signoff,+15.6,0,+7.4,0,7,2228,whole run; 25 pass; equiv and rtl on the partitions' scan inputs, 7 V4 spacing markers, levels, record
+021,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,2501.9,SIGNOFF PASS with the partition's own bench; mutants 27 of 30 and 20 of 20; power 36.18 mW; recorded
+021,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS on the GDS that the top streams; recorded
