@@ -22,7 +22,7 @@ $(TOP)/place.inputs: $(TOP)/scan_segments.txt
 # STAGES
 $(eval $(call stage_rules,afd_top,cts,$(TOP)/place.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
 $(eval $(call stage_rules,afd_top,grt,$(TOP)/cts.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
-$(eval $(call stage_rules,afd_top,route,$(TOP)/grt.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
+$(eval $(call stage_rules,afd_top,route,$(TOP)/grt.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS) $(PNR_PROCS)))
 
 $(TOP)/final.odb $(TOP)/final.def: $(TOP)/route.odb
 	@test -f $@
@@ -52,10 +52,23 @@ bumps-afd_top: $(TOP)/pdn.odb
 	cat $(TOP)/bump_sources.toml
 
 # FLAT TIMING
-# Reads every level's netlist and parasitics from its last sign-off run.
+# Reads every level's routed netlist and parasitics from the export.
 .PHONY: flat-timing
-flat-timing:
-	sta -no_init -exit scripts/flat_timing.tcl
+flat-timing: export $(foreach corner,SS FF,$(HANDOFF)/afd_top/afd_top.func.$(corner).sdc)
+	FLAT_RESULTS=$(EXPORT) FLAT_SDC_DIR=$(HANDOFF)/afd_top sta -no_init -exit scripts/flat_timing.tcl
+
+# The flat check must fail on the hand-off constraints with the period cut to 600 ps.
+FLAT_CASES := $(BUILD)/flat_cases
+
+.PHONY: flat-cases
+flat-cases: export $(HANDOFF)/afd_top/afd_top.func.SS.sdc
+	@mkdir -p $(FLAT_CASES)
+	sed 's/-period 840.000 /-period 600.000 /' $(HANDOFF)/afd_top/afd_top.func.SS.sdc > $(FLAT_CASES)/afd_top.func.SS.sdc
+	@if FLAT_CORNER=SS FLAT_RESULTS=$(EXPORT) FLAT_SDC_DIR=$(FLAT_CASES) FLAT_REPORTS=$(FLAT_CASES)/reports \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_CASES)/cut_period.log 2>&1; then \
+	  echo "flat timing passed with a period of 600 ps"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL setup' $(FLAT_CASES)/cut_period.log || { echo "flat timing failed for another reason"; exit 1; }
 
 .PHONY: gds-afd_top
 gds-afd_top: $(TOP)/final.gds

@@ -1,11 +1,14 @@
 # Run from the project root: sta -no_init -exit scripts/flat_timing.tcl
-# Each level's netlist and parasitics come from its last sign-off run
-# (build/signoff/LEVEL/layout/final.v and parasitics/CORNER.spef), unless
-# FLAT_RESULTS names another folder that holds LEVEL/layout and
-# LEVEL/parasitics in the same form.
+# Each level's netlist and parasitics come from FLAT_RESULTS, which holds
+# LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef, and the top's
+# constraints from FLAT_SDC_DIR (afd_top.func.CORNER.sdc).
 
 # SETTINGS
-set results [expr {[info exists ::env(FLAT_RESULTS)] ? $::env(FLAT_RESULTS) : "build/signoff"}]
+set results [expr {[info exists ::env(FLAT_RESULTS)] ? $::env(FLAT_RESULTS) : "build/export"}]
+if {![info exists ::env(FLAT_SDC_DIR)]} {
+  puts "FAIL FLAT_SDC_DIR is not set"
+  exit 1
+}
 set report_root [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/flat_timing"}]
 
 # One corner a session, as sign-off times them. Without FLAT_CORNER the
@@ -68,10 +71,14 @@ foreach {inst level} $partitions {
 }
 
 # CONSTRAINTS
-# The top's functional constraints, with the partitions' SRAM derate, which
-# their own constraints carry.
+# The top's functional constraints as written for the hand-off at this
+# corner, with the partitions' SRAM derate, which their own constraints
+# carry. The project's file would take the port budgets' reference from the
+# mean of every register here, the partitions' included, where the top's
+# own timing takes it from the top's registers; the hand-off file names the
+# reference pin that the top's own session chose.
 set ::clock_tree_built 1
-read_sdc constraints/afd_top.func.sdc
+read_sdc [need $::env(FLAT_SDC_DIR)/afd_top.func.$corner.sdc]
 set_propagated_clock [all_clocks]
 # The SRAM has one Liberty view for every corner, so its own delays take twice the usual derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
