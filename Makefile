@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/gate.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/levels.mk
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, never for a date alone. The stamp
@@ -56,19 +57,28 @@ include ci.mk
 
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run at a time,
-# and the project's own checks. A failing item stops nothing here: each result is kept, and the target fails at
-# the end if any did.
+# and beside them the project's own checks, which read only the built layouts. A failing item stops nothing here:
+# each result is kept, and the target fails at the end if any did.
 SIGNOFF_LEVELS = afd_port afd_fair afd_top
-OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,$(LEVELS)) scan-shift xprop flat-timing
+# --record renews runs/signoff.csv, --release holds each level to the release bars.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,$(LEVELS)) scan-shift xprop flat-timing \
+  levels-views levels-budgets
+OWN_LOG = $(BUILD)/checks/own_checks.log
 
 .PHONY: signoff
 signoff:
-	$(MAKE) pnr-afd_port pnr-afd_fair gds-afd_top views
+	$(MAKE) pnr-afd_port pnr-afd_fair gds-afd_top export views
+	@mkdir -p $(dir $(OWN_LOG))
 	@status=0; \
+	( own=0; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; own=1; }; \
+	  done; \
+	  exit $$own ) > $(OWN_LOG) 2>&1 & own_pid=$$!; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
-	done; \
+	wait $$own_pid || status=1; \
+	cat $(OWN_LOG); \
 	exit $$status

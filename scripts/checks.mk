@@ -11,8 +11,8 @@ CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
 # CHECK_STAGE=place holds the check to the placed layout even where a routed one exists, as CI does.
 CHECK_STAGE ?=
 check_def = $(if $(CHECK_STAGE),$(BUILD)/$(1)/$(CHECK_STAGE).def,$(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def))
-check_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(CHECK_DIR)/$(1)/place.v)
-check_spef = $(wildcard $(BUILD)/$(1)/final.spef)
+check_netlist = $(firstword $(wildcard $(BUILD)/export/$(1)/layout/final.v) $(CHECK_DIR)/$(1)/place.v)
+check_spef = $(wildcard $(BUILD)/export/$(1)/parasitics/SS.spef)
 
 .PHONY: checks check-cases $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-targets-,$(CHECK_LEVELS))
 
@@ -37,7 +37,7 @@ check-targets-afd_top: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(le
 	grep -E '^(PASS|FAIL|FIGURE|Error)' $(CHECK_DIR)/clock_latency.log || status=1; \
 	exit $$status
 
-# netlists written from the placed layouts, until the router writes its own
+# netlists written from the placed layouts, until the routed ones are exported
 $(CHECK_DIR)/%/place.v: $(BUILD)/%/place.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	LEVEL=$* DEF=$< NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || \
