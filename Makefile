@@ -66,9 +66,12 @@ OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,
   levels-views levels-budgets
 OWN_LOG = $(BUILD)/checks/own_checks.log
 
+# The top's synthesis reads the partitions' slow views once they exist, so the partitions are built by a make of
+# their own first. Otherwise the top would be synthesized without them here and again by the next make.
 .PHONY: signoff
 signoff:
-	$(MAKE) pnr-afd_port pnr-afd_fair gds-afd_top export views
+	$(MAKE) pnr-afd_port pnr-afd_fair
+	$(MAKE) gds-afd_top export views
 	@mkdir -p $(dir $(OWN_LOG))
 	@status=0; \
 	( own=0; \

@@ -42,6 +42,15 @@ $(TOP)/final.gds: $(TOP)/final.def flow/common/stream_gds.py $(TOP_BLOCK_GDS)
 	  $(foreach file,$(TOP_BLOCK_GDS),--block $(file)) --allow-empty '^(.*_)?fake' --copy-pins \
 	  --out $@ > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
 
+# PICTURE
+# The assembled GDS with the partitions' layouts in, M2 to M6 only, since the M7 to M9 straps cover the rest.
+PICTURE_LAYERS = 20/0=\#b8c8e0 30/0=\#90c890 40/0=\#e8b060 50/0=\#d06060 60/0=\#9070c8
+
+$(TOP)/afd_top_final.png: $(TOP)/final.gds flow/common/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/common/gds_picture.py --gds $< \
+	  --layers $(TOP_KIT)/KLayout/asap7.lyp --show $(PICTURE_LAYERS) --width 600 --out $@ > $(TOP)/picture_final.log 2>&1 || \
+	  { tail -n 20 $(TOP)/picture_final.log; exit 1; }
+
 # BUMP FEED POINTS
 # Prints the [power] sources of the sign-off configuration from the grid.
 .PHONY: bumps-afd_top
@@ -71,4 +80,4 @@ flat-cases: export $(HANDOFF)/afd_top/afd_top.func.SS.sdc
 	grep -m1 '^FAIL setup' $(FLAT_CASES)/cut_period.log || { echo "flat timing failed for another reason"; exit 1; }
 
 .PHONY: gds-afd_top
-gds-afd_top: $(TOP)/final.gds
+gds-afd_top: $(TOP)/final.gds $(TOP)/afd_top_final.png
