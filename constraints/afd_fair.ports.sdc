@@ -1,6 +1,7 @@
 # PORT BUDGETS
 # Every port is registered next to its pin, so the spine wire and the neighbour's flop share the other 0.45 of
-# the period. Inputs may come 40 ps early, the latency mismatch allowed across the boundary.
+# the period. Inputs may come 40 ps early, the latency mismatch allowed across the boundary, and outputs hold 40 ps
+# past the mean edge for the same reason: the top took the read data up to 11 ps after it.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set input_late [expr {0.55 * $period}]
@@ -14,7 +15,7 @@ set_input_delay {*}$core_edge -min -40 $depth_lanes
 # share broadcast
 set broadcast [get_ports {fs_*}]
 set_output_delay {*}$core_edge -max $output_late $broadcast
-set_output_delay {*}$core_edge -min 0 $broadcast
+set_output_delay {*}$core_edge -min -40 $broadcast
 
 # configuration bus
 set configuration_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
@@ -22,7 +23,7 @@ set_input_delay {*}$core_edge -max $input_late $configuration_in
 set_input_delay {*}$core_edge -min -40 $configuration_in
 set configuration_out [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$core_edge -max $output_late $configuration_out
-set_output_delay {*}$core_edge -min 0 $configuration_out
+set_output_delay {*}$core_edge -min -40 $configuration_out
 
 # synchronous reset from the top's synchronizer
 set_input_delay {*}$core_edge -max $input_late [get_ports rst_n]

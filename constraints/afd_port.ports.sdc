@@ -1,12 +1,14 @@
 # PORT BUDGETS
 # Every port is registered next to its pin, so the spine wire and the neighbour's flop share the other 0.45 of
-# the period. Inputs may come 40 ps early, the latency mismatch allowed across the boundary. The configuration bus
-# and the reset cross the die from the register block and the reset synchronizer. The top's routed layout needed up
-# to 491 ps on those inputs and up to 556 ps on the read data, so they leave the top 0.62 and 0.70 of the period.
-# The inputs keep the rest for their 40 ps hold window.
+# the period. Inputs may come 40 ps early, the latency mismatch allowed across the boundary. Descriptor and share
+# wires cross the spine from the west edge and from u_fair, and the top's routed layout needed up to 460 ps there,
+# so those inputs leave the top 0.58 of the period. The configuration bus and the reset cross the die from the
+# register block and the reset synchronizer. The top needed up to 491 ps on those inputs and up to 565 ps on the
+# read data, so they leave the top 0.62 and 0.70 of the period. The inputs keep the rest for their 40 ps hold
+# window.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
-set input_late [expr {0.55 * $period}]
+set input_late [expr {0.58 * $period}]
 set output_late [expr {0.55 * $period}]
 set crossing_input_late [expr {0.62 * $period}]
 set crossing_output_late [expr {0.70 * $period}]
@@ -30,11 +32,11 @@ set_output_delay {*}$core_edge -max $crossing_output_late $configuration_out
 set_output_delay {*}$core_edge -min 0 $configuration_out
 
 # verdict
-# The top's retiming registers take the verdict up to 21 ps after this partition's mean edge, so the verdict
-# holds 40 ps past it, the same mismatch that the inputs allow.
+# The top's retiming registers take the verdict up to 58 ps after this partition's mean edge at SS, with the 5 %
+# derates on both clock paths, so the verdict holds 80 ps past it.
 set verdict [get_ports {out_*}]
 set_output_delay {*}$core_edge -max $output_late $verdict
-set_output_delay {*}$core_edge -min -40 $verdict
+set_output_delay {*}$core_edge -min -80 $verdict
 
 # synchronous reset from the top's synchronizer
 set_input_delay {*}$core_edge -max $crossing_input_late [get_ports rst_n]
