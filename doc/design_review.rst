@@ -132,7 +132,9 @@ Second review
      - Every descriptor that touches the table also writes invalid to the
        other ways of its set that are stale, in its write cycle.
      - ``aging``: an idle flow in the set of a line-rate flow comes back as
-       a miss
+       a miss; the partition bench's ``wrap``: stale flows still miss after
+       4,096 epochs. A stale word of a way that every write of the port
+       lands in is not covered (verification notes, "Known weaknesses")
    * - 13
      - The reset synchronizer's output falls asynchronously into
        synchronous logic, on paths that timing does not check.
@@ -148,7 +150,8 @@ Second review
      - ``in_epoch`` is valid in every cycle, and the port partition
        registers it without an enable.
      - ``aging``: an idle port across more than 24 epochs, then the old flow
-       returns as a miss
+       returns as a miss; the partition bench's ``wrap``: an idle port's
+       last set is scrubbed before its epoch wraps
    * - 15
      - A matching tag in a stale way either hits or misses depending on
        whether the scrubber reached it, so verdicts depend on the scrubber.
