@@ -1,7 +1,9 @@
 # PORT BUDGETS
 # Every port is registered next to its pin, so the spine wire and the neighbour's flop share the other 0.45 of
 # the period. Inputs may come 40 ps early, the latency mismatch allowed across the boundary, and outputs hold 40 ps
-# past the mean edge for the same reason: the top took the read data up to 11 ps after it.
+# past the mean edge for the same reason: the top took the read data up to 11 ps after it. The share broadcast goes
+# to the top's registers beside the pins, which took it up to 52 ps after the mean edge at SS with the derates on
+# both clock paths, so it holds 80 ps.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set input_late [expr {0.55 * $period}]
@@ -15,7 +17,7 @@ set_input_delay {*}$core_edge -min -40 $depth_lanes
 # share broadcast
 set broadcast [get_ports {fs_*}]
 set_output_delay {*}$core_edge -max $output_late $broadcast
-set_output_delay {*}$core_edge -min -40 $broadcast
+set_output_delay {*}$core_edge -min -80 $broadcast
 
 # configuration bus
 set configuration_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]

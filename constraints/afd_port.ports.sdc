@@ -5,7 +5,7 @@
 # so those inputs leave the top 0.58 of the period. The configuration bus and the reset cross the die from the
 # register block and the reset synchronizer. The top needed up to 491 ps on those inputs and up to 565 ps on the
 # read data, so they leave the top 0.62 and 0.70 of the period. The inputs keep the rest for their 40 ps hold
-# window.
+# window, and the read data holds 40 ps past the mean edge.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set input_late [expr {0.58 * $period}]
@@ -29,7 +29,7 @@ set_input_delay {*}$core_edge -max $crossing_input_late $configuration_in
 set_input_delay {*}$core_edge -min -40 $configuration_in
 set configuration_out [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$core_edge -max $crossing_output_late $configuration_out
-set_output_delay {*}$core_edge -min 0 $configuration_out
+set_output_delay {*}$core_edge -min -40 $configuration_out
 
 # verdict
 # The top's retiming registers take the verdict up to 58 ps after this partition's mean edge at SS, with the 5 %

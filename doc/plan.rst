@@ -569,9 +569,12 @@ must stay within 100 ps.
    * - Level
      - Latency inside the level
      - Clock pin reached at
-   * - ``afd_port``
+   * - ``afd_port``, west column (``u_port0``, ``u_port2``)
      - 200 ps, SRAM clock pins on the register tree
      - 250 ps
+   * - ``afd_port``, east column (``u_port1``, ``u_port3``)
+     - 200 ps
+     - 280 ps
    * - ``afd_fair``
      - 170 ps
      - 280 ps
@@ -579,14 +582,53 @@ must stay within 100 ps.
      -
      - 450 ps
 
-Every partition port is registered next to its pin. Partition inputs take
-an input delay of at most 0.55 T (462 ps) and at least -40 ps, which leaves
-40 ps of latency mismatch at the fast corner for the receiving partition to
-repair locally. Partition outputs take an output delay of at most 0.55 T and
-at least 0. All port delays, at both levels, count from the mean clock
-arrival at the level's own registers, so the budgets follow the built tree
-at every corner. The partitions' timing views are written from constraints
-without a driving cell, one corner per session.
+The east ports are clocked 30 ps later because they sit farthest from the
+descriptor pins on the west edge, and a descriptor wire that detours round
+``u_fair`` needs that time (run 019). Their own outputs travel a short way
+east to the verdict pins.
+
+Every partition port is registered next to its pin. All port delays, at
+both levels, count from the mean clock arrival at the level's own registers,
+so the budgets follow the built tree at every corner. A partition's budget
+is the share of the period that it leaves to the top, and the levels'
+budget check holds each share to what the top's routed layout needs (runs
+020 and 022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Late budget (top's share)
+     - Early budget
+   * - ``afd_port`` ``in_*``, ``fs_*``, scan inputs
+     - 0.58 T (487 ps)
+     - -40 ps
+   * - ``afd_port`` ``cfg_*`` inputs, ``rst_n``
+     - 0.62 T (521 ps)
+     - -40 ps
+   * - ``afd_port`` ``cfg_ack``, ``cfg_rdata``
+     - 0.70 T (588 ps)
+     - -40 ps
+   * - ``afd_port`` ``out_*``, scan outputs
+     - 0.55 T (462 ps)
+     - -80 ps for ``out_*``, 0 for scan
+   * - ``afd_fair`` inputs
+     - 0.55 T
+     - -40 ps
+   * - ``afd_fair`` ``fs_*``
+     - 0.55 T
+     - -80 ps
+   * - ``afd_fair`` ``cfg_ack``, ``cfg_rdata``, scan outputs
+     - 0.55 T
+     - -40 ps, 0 for scan
+
+An early input budget of -40 ps leaves 40 ps of latency mismatch at the
+fast corner for the receiving partition to repair locally. A negative early
+output budget makes the partition hold its output that long past its mean
+edge. The top's registers beside the pins take the verdict and the share
+broadcast up to 58 ps after the partition's mean edge at SS, since the 5 %
+derates on both clock paths part them by about 45 ps there. The partitions' timing views are written from
+constraints without a driving cell, one corner per session.
 
 Scan
 ----

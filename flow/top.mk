@@ -63,17 +63,17 @@ bumps-afd_top: $(TOP)/pdn.odb
 # FLAT TIMING
 # Reads every level's routed netlist and parasitics from the export.
 .PHONY: flat-timing
-flat-timing: export $(foreach corner,SS FF,$(HANDOFF)/afd_top/afd_top.func.$(corner).sdc)
-	FLAT_RESULTS=$(EXPORT) FLAT_SDC_DIR=$(HANDOFF)/afd_top sta -no_init -exit scripts/flat_timing.tcl
+flat-timing: export $(foreach corner,SS FF,$(BUILD)/handoff/afd_top/afd_top.func.$(corner).sdc)
+	FLAT_RESULTS=$(BUILD)/export FLAT_SDC_DIR=$(BUILD)/handoff/afd_top sta -no_init -exit scripts/flat_timing.tcl
 
 # The flat check must fail on the hand-off constraints with the period cut to 600 ps.
 FLAT_CASES := $(BUILD)/flat_cases
 
 .PHONY: flat-cases
-flat-cases: export $(HANDOFF)/afd_top/afd_top.func.SS.sdc
+flat-cases: export $(BUILD)/handoff/afd_top/afd_top.func.SS.sdc
 	@mkdir -p $(FLAT_CASES)
-	sed 's/-period 840.000 /-period 600.000 /' $(HANDOFF)/afd_top/afd_top.func.SS.sdc > $(FLAT_CASES)/afd_top.func.SS.sdc
-	@if FLAT_CORNER=SS FLAT_RESULTS=$(EXPORT) FLAT_SDC_DIR=$(FLAT_CASES) FLAT_REPORTS=$(FLAT_CASES)/reports \
+	sed 's/-period 840.000 /-period 600.000 /' $(BUILD)/handoff/afd_top/afd_top.func.SS.sdc > $(FLAT_CASES)/afd_top.func.SS.sdc
+	@if FLAT_CORNER=SS FLAT_RESULTS=$(BUILD)/export FLAT_SDC_DIR=$(FLAT_CASES) FLAT_REPORTS=$(FLAT_CASES)/reports \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_CASES)/cut_period.log 2>&1; then \
 	  echo "flat timing passed with a period of 600 ps"; exit 1; \
 	fi; \
