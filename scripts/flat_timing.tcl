@@ -1,9 +1,6 @@
-# Run from the project root: sta -no_init -exit scripts/flat_timing.tcl
-# Each level's netlist and parasitics come from FLAT_RESULTS, which holds
-# LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef, and the top's
-# constraints from FLAT_SDC_DIR (afd_top.func.CORNER.sdc).
-
 # SETTINGS
+# Each level's layout/final.v and parasitics/CORNER.spef sit under FLAT_RESULTS, and the top's hand-off
+# constraints (afd_top.func.CORNER.sdc) under FLAT_SDC_DIR.
 set results [expr {[info exists ::env(FLAT_RESULTS)] ? $::env(FLAT_RESULTS) : "build/export"}]
 if {![info exists ::env(FLAT_SDC_DIR)]} {
   puts "FAIL FLAT_SDC_DIR is not set"

@@ -1,12 +1,6 @@
-# Run from the project root: sta -no_init -exit scripts/levels_budgets.tcl
-# Each partition copy's port budgets against the arrivals and required times
-# that the top's routed layout gives at its pins, in flat timing.
-# LEVELS_RESULTS names the folder that holds LEVEL/layout/final.v and
-# LEVEL/parasitics/CORNER.spef (default build/export). LEVELS_BUDGETS_LEVEL
-# (for example LEVELS_BUDGETS_afd_port) names a file read in place of that
-# level's constraints/LEVEL.ports.sdc.
-
 # SETTINGS
+# Each level's layout/final.v and parasitics/CORNER.spef sit under LEVELS_RESULTS. LEVELS_BUDGETS_LEVEL
+# names a file that replaces that level's constraints/LEVEL.ports.sdc.
 set results [expr {[info exists ::env(LEVELS_RESULTS)] ? $::env(LEVELS_RESULTS) : "build/export"}]
 set report_root [expr {[info exists ::env(LEVELS_REPORTS)] ? $::env(LEVELS_REPORTS) : "build/levels/budgets"}]
 set corners [expr {[info exists ::env(LEVELS_CORNERS)] ? $::env(LEVELS_CORNERS) : "SS FF"}]

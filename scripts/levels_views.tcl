@@ -1,11 +1,6 @@
-# Run from the project root: sta -no_init -exit scripts/levels_views.tcl
-# The top's timing through the partitions' Liberty views (session views)
-# against flat timing (session flat), at every partition pin. LEVELS_RESULTS
-# names the folder that holds LEVEL/layout/final.v and
-# LEVEL/parasitics/CORNER.spef (default build/export), and LEVELS_VIEWS a
-# folder with LEVEL_CORNER.lib to use in place of each partition's own views.
-
 # SETTINGS
+# Each level's layout/final.v and parasitics/CORNER.spef sit under LEVELS_RESULTS. LEVELS_VIEWS names a
+# folder of LEVEL_CORNER.lib files that replace the partitions' own views.
 set results [expr {[info exists ::env(LEVELS_RESULTS)] ? $::env(LEVELS_RESULTS) : "build/export"}]
 set report_root [expr {[info exists ::env(LEVELS_REPORTS)] ? $::env(LEVELS_REPORTS) : "build/levels/views"}]
 set corners [expr {[info exists ::env(LEVELS_CORNERS)] ? $::env(LEVELS_CORNERS) : "SS FF"}]
