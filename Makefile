@@ -60,7 +60,8 @@ include ci.mk
 # and beside them the project's own checks, which read only the built layouts. A failing item stops nothing here:
 # each result is kept, and the target fails at the end if any did.
 SIGNOFF_LEVELS = afd_port afd_fair afd_top
-# --record renews runs/signoff.csv, --release holds each level to the release bars.
+# --record renews runs/signoff.csv, and --release holds each level to the release bars and compares its figures
+# with that record, so the two take runs of their own.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,$(LEVELS)) scan-shift xprop flat-timing \
   levels-views levels-budgets
