@@ -14,6 +14,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-20,afd_port,final,+19.2,0,+12.0,0,0,5317.2,supply nets left as they were; routed and filled; no signal on the top's M6 tracks
 005,2026-12-20,afd_fair,grt,+24.3,0,+14.8,0,,3059.1,no overflow after the first pass (4 tracks on 4 edges before)
 005,2026-12-20,afd_fair,final,+29.2,0,+13.2,0,0,3059.1,routed and filled; no signal on the top's M6 tracks
+006,2026-12-20,afd_port,views,,,,,,,abstract with grown M6 obstructions over 342 of 347 reserved tracks; replaced by the exact M6 signal metal (0 of 347); M5 exact within 1 um of the pin edges
+006,2026-12-20,afd_fair,views,,,,,,,exact M6 signal metal in the abstract; 0 of 225 reserved tracks touched
+007,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,first whole run; IR 1.75% VDD and 1.22% VSS at the register file over one M5 strap
+007,2026-12-20,afd_fair,final,+29.2,0,+13.2,0,0,3059.1,register file grid with M5 straps every 1.152 um; IR 0.41%
 008,2026-12-20,afd_top,place,-141.0,-687.3,-5.8,,,,scan stitched at the top; seven chains ended on a partition segment far from scan_out; placement-level partition views
 008,2026-12-20,afd_top,place,+0.6,0,-5.8,,,,every chain ends on a flop next to the scan outputs; placement-level partition views
 009,2026-12-20,afd_top,cts,-152.1,-3354.2,-161.9,,,1972.7,own trunk on placement-level views: partition clock pins 634 to 1003 ps; test of the script only
@@ -27,12 +31,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-20,afd_top,ir,,,,,,,with afd_port at 35.4 mW and afd_fair at 12 mW (estimates): VDD 3.96% VSS 3.16% against 2.5%; worst inside u_port2
 012,2026-12-20,afd_top,flat,+19.3,,-1.8,,,,flat SS across the levels; hold miss on input ports against the flat reference pin; skew 57.7 ps; insertion 423 to 483 ps
 012,2026-12-20,afd_top,flat,+228.9,,-2.5,,,,flat FF; skew 26.7 ps; boundaries at least 56 ps of hold
-007,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,first whole run; IR 1.75% VDD and 1.22% VSS at the register file over one M5 strap
-007,2026-12-20,afd_fair,final,+29.2,0,+13.2,0,0,3059.1,register file grid with M5 straps every 1.152 um; IR 0.41%
 013,2026-12-20,afd_port,signoff,+25.8,0,+10.5,0,0,5317.2,layout checks pass; bench structure rtl record fail outside the layout; IR 0.43%
 013,2026-12-20,afd_fair,signoff,+33.8,0,+13.4,0,0,3059.1,layout checks pass; bench and structure fail outside the layout; IR 0.41%
-006,2026-12-20,afd_port,views,,,,,,,abstract with grown M6 obstructions over 342 of 347 reserved tracks; replaced by the exact M6 signal metal (0 of 347); M5 exact within 1 um of the pin edges
-006,2026-12-20,afd_fair,views,,,,,,,exact M6 signal metal in the abstract; 0 of 225 reserved tracks touched
 014,2026-12-20,afd_port,floorplan,,,,,,,outline for 1.104 x the netlist's cell area; die 124.272 x 82.848 um; 51.7% at the floorplan
 014,2026-12-20,afd_port,place,+57.4,0,-21.5,,,5153.6,hold before the tree
 014,2026-12-20,afd_port,cts,+25.9,0,+15.0,,,5306.6,1406 hold buffers (4.9% of cell area)
@@ -45,15 +45,18 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,2026-12-20,afd_fair,final,+33.0,0,+14.0,0,0,3048.4,routed utilization 53.82% (58.5% before); 960 hold buffers (3.1%); SLVT 0%
 015,2026-12-20,afd_top,pdn,,,,,,,spine grid below M7 kept off the partitions; no V6 or M6 supply marker after routing (16 V6 and 1 M6 in run 011)
 015,2026-12-20,afd_top,ir,,,,,,,M7 pairs every 5.376 um phased to the port columns; M8/M9 pairs every 5.4 um; VDD 1.64% VSS 1.59% against 2.5% (partition power estimated)
-017,2026-12-20,afd_top,cts,+33.5,0,+10.0,,,1794.2,trunk and taps placed by query; port clock pins 254 to 261 ps; top registers 434.6 ps mean
-017,2026-12-20,afd_top,route,+62.3,0,+6.2,0,10,2163.4,abstracts keep each pin's own wire as an obstruction; 10 EOL keep-out markers at u_fair; sign-off routing check 1465
 016,2026-12-20,afd_port,signoff,+21.5,0,+12.6,0,0,5323.3,on the run 014 database; IR VDD 0.55% VSS 0.52% at the SRAM clock buffer beside a pin edge; mutants 70% (21 of 30) and 60% of control
 016,2026-12-20,afd_port,final,+21.8,0,+12.8,0,0,5310.9,middle SRAM pair 1.728 um west so that 2.8 um of rail lies beyond the last strap pair at both pin edges; utilization 54.06%; 1503 hold buffers (4.9%)
 016,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,5310.9,every check but bench coverage mutants (RTL only); IR VDD 0.41% VSS 0.46%; all pass; recorded
 016,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS; IR 0.43%; mutants 86.7% and 90% of control; recorded
+017,2026-12-20,afd_top,cts,+33.5,0,+10.0,,,1794.2,trunk and taps placed by query; port clock pins 254 to 261 ps; top registers 434.6 ps mean
+017,2026-12-20,afd_top,route,+62.3,0,+6.2,0,10,2163.4,abstracts keep each pin's own wire as an obstruction; 10 EOL keep-out markers at u_fair; sign-off routing check 1465
 017,2026-12-20,afd_port,views,,,,,,,obstructions cut back 0.05 um around the signal pins (545 rectangles)
 017,2026-12-20,afd_fair,views,,,,,,,obstructions cut back 0.05 um around the signal pins (442 rectangles)
 017,2026-12-20,afd_top,route,+25.2,0,+7.6,0,0,2228.0,on the cut-back abstracts; reset pins buffered; sign-off slack electrical clocks routing placement grid ir pass; hold buffers 9.9%
 018,2026-12-20,afd_top,signoff,+15.6,0,+7.4,0,7,2228,whole run; 25 pass; equiv and rtl on the partitions' scan inputs, 7 V4 spacing markers, levels, record
+019,2026-12-20,afd_top,route,+33.3,0,+7.3,0,0,2110.1,V4 cuts of the partitions in the abstracts; HB delay cells for hold (1521 cells, 5.3%); east ports clocked at 280 ps; layouts of 2435c15
+020,2026-12-20,flat,flat timing,+21.9,0,+7.4,,,,flat SS and FF from exported parasitics on the layouts of 71a4d00; all targets met
+020,2026-12-20,flat,levels budgets,,,,,,,35 afd_port pins outside their budgets on the layouts of 71a4d00; budgets reset twice (e64f210; a19b1e1 then 2435c15); PASS on the layouts of 2435c15
 021,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,2501.9,SIGNOFF PASS with the partition's own bench; mutants 27 of 30 and 20 of 20; power 36.18 mW; recorded
 021,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS on the GDS that the top streams; recorded
