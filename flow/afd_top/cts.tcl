@@ -96,7 +96,11 @@ dict for {name net} $branches {
 set register_root [clock_buffer clk_registers $trunk_cell $hub [expr {$channel_x + 2.0}] [expr {$hub_y + 1.5}]]
 clock_move_sinks $registers $register_root
 
+# A leaf cluster took a register from the far side of u_fair, 58 um from its
+# buffer, and the wire round u_fair broke sign-off's 60 ps clock slew at TT.
+# Clusters span 40 um at most.
 clock_tree_synthesis -clk_nets [list [$register_root getName] mgmt_clk] -apply_ndr none \
+  -sink_clustering_max_diameter 40 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25 -max_slew 50
