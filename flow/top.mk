@@ -51,6 +51,16 @@ $(TOP)/afd_top_final.png: $(TOP)/final.gds flow/common/gds_picture.py
 	  --layers $(TOP_KIT)/KLayout/asap7.lyp --show $(PICTURE_LAYERS) --width 600 --out $@ > $(TOP)/picture_final.log 2>&1 || \
 	  { tail -n 20 $(TOP)/picture_final.log; exit 1; }
 
+# The pictures of the documents, one for each level.
+.PHONY: pictures
+pictures: $(foreach level,$(PNR_LEVELS),$(BUILD)/pictures/$(level).png)
+
+$(BUILD)/pictures/%.png: $(BUILD)/%/final.gds flow/common/gds_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/common/gds_picture.py --gds $< \
+	  --layers $(TOP_KIT)/KLayout/asap7.lyp --show $(PICTURE_LAYERS) --width $(if $(filter afd_top,$*),600,560) \
+	  --out $@ > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+
 # BUMP FEED POINTS
 # Prints the [power] sources of the sign-off configuration from the grid.
 .PHONY: bumps-afd_top

@@ -60,3 +60,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-20,flat,levels budgets,,,,,,,35 afd_port pins outside their budgets on the layouts of 71a4d00; budgets reset twice (e64f210; a19b1e1 then 2435c15); PASS on the layouts of 2435c15
 021,2026-12-20,afd_port,signoff,+29.3,0,+8.3,0,0,2501.9,SIGNOFF PASS with the partition's own bench; mutants 27 of 30 and 20 of 20; power 36.18 mW; recorded
 021,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS on the GDS that the top streams; recorded
+022,2026-12-21,afd_port,signoff,+9.5,0,+11.9,0,0,2556.2,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
+022,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
+022,2026-12-21,afd_top,signoff,+44.6,0,+3.9,0,0,2070.7,clock clusters of 40 um (3718abb) after clocks failed on one pin; SIGNOFF PASS recorded; IR 1.63%; hold buffers 3.84%

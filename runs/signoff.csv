@@ -2,30 +2,47 @@ name,figure,value
 afd_fair,bench_cycles,14814
 afd_fair,bench_latency_cycles,18
 afd_fair,bench_verdicts_per_kcycle,2000
-afd_fair,cell_area_um2,2814.26
+afd_fair,cell_area_um2,2835.49
 afd_fair,core_area_um2,5663.46
 afd_fair,die_area_um2,6021.87
 afd_fair,excepted_endpoints,0
 afd_fair,exceptions,2
-afd_fair,hold_slack_ns,0.013333
+afd_fair,hold_slack_ns,0.013406
 afd_fair,period_ns,0.84
-afd_fair,power_mw,16.895
-afd_fair,setup_slack_ns,0.040868
+afd_fair,power_mw,16.9279
+afd_fair,setup_slack_ns,0.025632
 afd_fair,synth_cells,15850
 afd_fair,timed_endpoints,14688
-afd_fair,wire_length_um,104167
+afd_fair,wire_length_um,104539
 afd_port,bench_cycles,10617
 afd_port,bench_latency_cycles,14
 afd_port,bench_verdicts_per_kcycle,500
-afd_port,cell_area_um2,2501.91
-afd_port,core_area_um2,9823.68
-afd_port,die_area_um2,10295.7
+afd_port,cell_area_um2,2556.18
+afd_port,core_area_um2,9801.96
+afd_port,die_area_um2,10248
 afd_port,excepted_endpoints,0
 afd_port,exceptions,2
-afd_port,hold_slack_ns,0.008292
+afd_port,hold_slack_ns,0.011896
 afd_port,period_ns,0.84
-afd_port,power_mw,36.1755
-afd_port,setup_slack_ns,0.029329
-afd_port,synth_cells,14029
+afd_port,power_mw,36.2687
+afd_port,setup_slack_ns,0.009463
+afd_port,synth_cells,13910
 afd_port,timed_endpoints,13206
-afd_port,wire_length_um,89132.8
+afd_port,wire_length_um,90959.3
+afd_top,bench_cycles,14814
+afd_top,bench_latency_cycles,18
+afd_top,bench_verdicts_per_kcycle,2000
+afd_top,cell_area_um2,2070.65
+afd_top,core_area_um2,62366
+afd_top,die_area_um2,63482.1
+afd_top,excepted_endpoints,352
+afd_top,exceptions,10
+afd_top,hold_slack_ns,0.003894
+afd_top,max_delays_ns,0.84
+afd_top,period_ns,0.84
+afd_top,power_mw,172.656
+afd_top,setup_slack_ns,0.044611
+afd_top,synth_cells,7903
+afd_top,throughput_mpps,2380.95
+afd_top,timed_endpoints,13104
+afd_top,wire_length_um,213203
