@@ -363,7 +363,8 @@ because nothing they change reaches a pin:
      - one cycle of a stage-4 candidate with its valid low after each reset;
        the verdict's drop is qualified by its valid and counters count only
        valid verdicts
-   * - ``afd_port_hash.sv``: a constant 1 XORed into tag bit 24 of port 0
+   * - ``afd_port_hash.sv``: bit 25 of a tag-hash mask inverted in port 0,
+       so one tag bit takes tuple bit 25 in or out
      - stored and looked-up tags change alike, and tags are only compared for
        equality; the near-twin test catches a real mask error
    * - ``afd_fair_config.sv``: ``access_read`` stuck at 1 in the wait state
@@ -406,6 +407,31 @@ wrong set compare in the scrubber's hold. Three survive:
        write alone
 
 These are reasoned from the interface and the probed runs, not proved.
+
+The fair-share partition is tested where it stands, by the top-level bench.
+Its draw catches 26 of 30 and 18 of 20 (bars 26 and 14). The survivors were
+not given better tests, since both bars are met, and they are not all
+analysed in full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Status
+   * - ``afd_rf_64x64.sv``: bit 20 of the loop-state write mask stuck at 1
+     - not analysed
+   * - ``afd_fair_config.sv``: ``queue_mapped`` stuck at 1 in the target
+       write
+     - a write to the target of a queue that is not active lands in a loop
+       that never runs; whether a read of that target can show it is not
+       analysed
+   * - ``afd_fair_config.sv``: ``serve && pending_write`` inverted in the
+       target write (and, in the control draw, ``serve`` stuck at 1 and the
+       same term inverted with the group compare)
+     - not analysed
+   * - ``afd_fair_datapath.sv``: bit 0 of ``valid`` stuck at 0 in ``busy``
+     - not analysed
 
 Known weaknesses
 ----------------
