@@ -1,66 +1,538 @@
 Integration
 ===========
 
-THIES-AFD is handed over as one hardened block, ``afd_top``, which holds the
-four ``afd_port`` partitions and the ``afd_fair`` partition. Its pins and
-budgets are given in the interface document.
+THIES-AFD is handed over as one hardened block, ``afd_top``, 259.968 x
+244.192 um, which holds the four ``afd_port`` copies (``u_port0`` to
+``u_port3``) and ``afd_fair`` (``u_fair``). Its pins, registers and reset
+behaviour are specified in the interface document. These notes give what
+the chip needs around the block: the clock latency to match, the port
+budgets, where the pins are, the power grid and the scan chains.
 
-Clock reference of the port budgets
------------------------------------
+Every figure here comes from run 022, which rebuilt every level from a
+clean checkout. The top's clock tree was then built again, with register
+clusters of at most 40 um, and routed anew from the same placement. The
+layout, the hand-off views, the sign-off runs and the project's own checks
+of the top are those of that final top. Figures that rest on the timing of
+the SRAM and register-file macros are estimates, because the kit gives
+those macros a typical Liberty view only. Among them are the partitions'
+Liberty views and every slack on a path through a macro.
 
-The input and output budgets of ``afd_top`` count from the mean arrival of
-the clock at the block's own registers, not from its clock pins. The
-constraints take that reference from the built clock tree at every corner.
-The blocks on the other side of each interface must therefore see ``clk`` and
-``mgmt_clk`` at the same latency as the registers of ``afd_top`` do, so that
-their launch and capture edges fall where the budgets assume. The table gives
-the latency that a neighbouring block must match. The clock plan puts every
-``clk`` sink at 450 ps at SS, and the measured figures replace the plan once
-the tree is built.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
 
    * - Clock
-     - Corner
-     - Planned latency
-     - Measured mean arrival
+     - Functional mode
+     - Shift mode
+     - Notes
    * - ``clk``
-     - SS
-     - 450 ps
-     - 465 ps (454 to 483), run 009
-   * - ``clk``
-     - TT
-     -
-     - not measured yet
-   * - ``clk``
-     - FF
-     -
-     - not measured yet
+     - 840 ps (1.19 GHz)
+     - 10 ns
+     - core clock, south edge
    * - ``mgmt_clk``
-     - SS
-     -
-     - 85 ps (84 to 88), run 009
-   * - ``mgmt_clk``
-     - TT
-     -
-     - not measured yet
-   * - ``mgmt_clk``
-     - FF
-     -
-     - not measured yet
+     - 4 ns (250 MHz)
+     - 10 ns
+     - register port and scan chain 15, asynchronous to ``clk``
 
-The figures are from the top's clock-tree stage on the routed partition
-views, before detailed routing. The TT and FF figures will come from the
-top's sign-off run.
+The constraints take 25 ps of setup and 8 ps of hold uncertainty on both
+clocks and 5 % on-chip variation, early and late, on cells and nets. The
+SRAMs and the register file take 10 %, since they have one view for every
+corner.
+
+Clock latency
+-------------
+
+The input and output budgets of ``afd_top`` count from the mean clock
+arrival at the block's own registers, not from its clock pins. The blocks
+on the other side of each interface must therefore clock their launching
+and capturing registers at the same latency, so that their edges fall where
+the budgets assume. The table gives that latency, counted from the clock
+pin of ``afd_top`` with the constraints' driving cell (``BUFx4_ASAP7_75t_R``)
+at the pin. Each register's arrival is taken midway between its early and
+late arrival, as the budgets' reference takes it.
+
+.. list-table:: Clock arrival at the registers of ``afd_top`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean (least to largest)
+     - TT mean (least to largest)
+     - FF mean (least to largest)
+   * - ``clk``
+     - 2,570
+     - 434.0 (426.8 to 442.9)
+     - 313.8 (307.7 to 324.2)
+     - 246.4 (238.4 to 257.4)
+   * - ``mgmt_clk``
+     - 141
+     - 70.4 (68.1 to 72.7)
+     - 51.3 (49.0 to 53.4)
+     - 41.0 (38.8 to 43.1)
+
+Inside the block the partitions' clock pins are reached earlier, and their
+own trees bring their registers close to the latency of the top's. The
+internal latency is the mean register arrival of the copy less the arrival
+at its ``clk`` pin.
+
+.. list-table:: Partition copies, ``clk`` (ps)
+   :header-rows: 1
+
+   * - Copy
+     - Pin SS
+     - Internal SS
+     - Pin TT
+     - Internal TT
+     - Pin FF
+     - Internal FF
+   * - ``u_port0``
+     - 235.1
+     - 186.1
+     - 174.2
+     - 138.8
+     - 139.7
+     - 112.6
+   * - ``u_port1``
+     - 260.9
+     - 186.1
+     - 191.0
+     - 138.8
+     - 151.5
+     - 112.7
+   * - ``u_port2``
+     - 243.3
+     - 186.1
+     - 177.7
+     - 138.8
+     - 140.5
+     - 112.6
+   * - ``u_port3``
+     - 269.0
+     - 186.1
+     - 194.2
+     - 138.8
+     - 152.0
+     - 112.6
+   * - ``u_fair``
+     - 248.6
+     - 163.5
+     - 177.6
+     - 121.3
+     - 137.3
+     - 98.0
+
+Over all registers of the block, partitions included, the arrivals at SS
+lie between 409.5 and 476.2 ps. The copies in the east column (``u_port1``
+and ``u_port3``) are reached 26 ps later than those in the west column.
+The figures are from one flat timing session per corner, every copy with
+its own parasitics. The SDC files of the hand-off name, for each
+corner, the register nearest the mean as the budgets' reference pin
+(433.6 ps at SS for ``clk``, the mean of the top's own session, where the
+partitions are Liberty cells, and 0.4 ps below the flat mean above).
+
+Port budgets
+------------
+
+Every data pin is registered in ``afd_top`` next to the pin. A budget is the
+time that the outside takes, and its clock edge stands at the reference
+latency above. An input delay is the time after that edge by which the data
+has arrived at the pin. An output delay is the time before the next edge
+that the outside needs the data for. The minimum is the hold side.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Descriptors
+     - ``dsc0_*`` to ``dsc3_*``
+     - west
+     - ``clk``
+     - 0 to 300
+     -
+   * - Verdicts
+     - ``vrd0_*`` to ``vrd3_*``
+     - east
+     - ``clk``
+     -
+     - 0 to 420
+   * - Depth lanes
+     - ``dep0_*`` to ``dep3_*``
+     - north
+     - ``clk``
+     - 0 to 450
+     -
+   * - Register port
+     - inputs ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` and
+       outputs ``reg_ack``, ``reg_rdata``
+     - south
+     - ``mgmt_clk``
+     - 0 to 1,600
+     - 0 to 1,600
+   * - Scan chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - south
+     - ``clk``
+     - 0 to 300
+     - 0 to 420
+   * - Scan chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - south
+     - ``mgmt_clk``
+     - 0 to 300
+     - 0 to 420
+
+In shift mode every data input and output takes 0 to 4,000 ps on its own
+clock. ``scan_en`` is held low in functional mode and high in shift mode,
+so it is not timed as data. ``rst_n`` and ``mgmt_rst_n`` are asynchronous
+at the pins and reach only the clear pins of their reset synchronizers, so
+the constraints bound each at 840 ps from its pin, clock latency ignored,
+with no hold relation. The crossings between ``clk`` and ``mgmt_clk`` take
+the same 840 ps bound inside the block. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partitions were closed against budgets of their own, which the hand-off
+gives with their abstracts as a table and as the SDC they were built with.
+The plan lists them (section "Clocks and budgets"). In short, the data
+inputs of ``afd_port`` leave the top 0.58 of the period, its configuration
+and reset inputs 0.62, its read data 0.70 and every other pin 0.55. Inputs
+may come 40 ps early, and outputs other than ``scan_out`` hold 40 or 80 ps
+past the edge. Shift mode takes the same shares of its 10 ns period, 5,500
+to 7,000 ps. The budgets count from the mean register latency of the
+partition, measured from its ``clk`` pin in its own session with a
+``BUFx4_ASAP7_75t_R`` driving the pin. The levels' budget check found every
+partition pin within its budget at SS and FF on the top's routed layout.
+
+.. list-table:: Reference latency of the partition budgets (ps)
+   :header-rows: 1
+
+   * - Partition
+     - SS
+     - TT
+     - FF
+   * - ``afd_port``
+     - 193.2
+     - 143.3
+     - 115.9
+   * - ``afd_fair``
+     - 171.0
+     - 126.0
+     - 101.3
+
+In shift mode the reference of ``afd_port`` lies 1.1 to 1.4 ps later, and
+that of ``afd_fair`` does not move. These figures lie 3 to 8 ps above the
+internal latencies measured in place, where the top's own clock buffer
+drives the pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Band (um)
+     - Content
+   * - west
+     - 280
+     - M4, M6
+     - y = 83.7 to 102.6
+     - ``dsc2_*``, ``dsc3_*``, ``dsc0_valid``, ``dsc1_valid``
+   * - west
+     - 276
+     - M4, M6
+     - y = 142.8 to 160.5
+     - the rest of ``dsc0_*`` and ``dsc1_*``
+   * - east
+     - 40
+     - M4, M6
+     - y = 83.7 to 91.6
+     - ``vrd2_*``, ``vrd3_*``, valid and drop of ports 0 and 1
+   * - east
+     - 32
+     - M4, M6
+     - y = 158.7 to 160.5
+     - ``vrd0_handle``, ``vrd1_handle``
+   * - north
+     - 108
+     - M5, M7
+     - x = 129.6 to 135.4
+     - ``dep3_*``, ``dep2_*``, ``dep1_*``, ``dep0_*`` from west to east
+   * - south
+     - 120
+     - M5, M7
+     - x = 124.5 to 135.4
+     - register port, ``clk`` (x = 128.336, M7), ``mgmt_clk`` (x = 130.428,
+       M5), resets, ``scan_en``, ``scan_in``, ``scan_out``
+
+The descriptor and verdict pins stand at the west and east ends of the
+spine, each port's pins next to the row of its partition. The north and
+south pins stand in the openings of the channel between the two port
+columns. Within each band the order of the bits is the pin placer's, not
+the bit order, so the chip's router takes the positions from the pin table
+of the hand-off, which lists every signal pin with its edge, layer and
+centre in order along the edge.
+
+Routing layers and reserved tracks
+----------------------------------
+
+The partitions route on M1 to M6 and the top up to M7. M8 and M9 carry the
+power grid over the whole die, with the supply pins on M9, so the chip
+routes nothing across the block. Inside the block the partitions leave
+every third M6 track outside their strap bands to the top, 23 of the 84
+tracks in each 5.376 um strap period, 350 over each port copy and 235 over
+``u_fair``. The top reserved them for its clock and the share broadcast. In
+run 022 the top has no signal wire on M1 to M7 over any partition and routes
+both in the channels, so these tracks are free. Over the partitions the top has
+only its power grid on M7 to M9.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Pitch
+     - Use
+   * - M9
+     - 1.6 um, VDD and VSS 1.0 um apart
+     - pairs every 5.4 um
+     - supply pins, bump landing
+   * - M8
+     - 1.6 um, 1.0 um apart
+     - pairs every 5.4 um
+     - mesh under M9
+   * - M7
+     - 0.544 um, 0.096 um apart
+     - pairs every 5.376 um
+     - over everything, landing on the partitions' M6 straps
+
+The IR figures assume one bump of each rail every 50 um in both directions,
+VDD at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um in the
+block's frame, each with a 16 um landing pad. Every pad on the die meets two
+or three M9 straps of its net, and the flow stops if one meets fewer. That
+gives 25 VDD and 25 VSS bumps. A chip bump grid that is coarser, or offset
+from these points, must have the IR drop analysed again.
+
+The specification allows 3 % static IR drop per rail. The drops of the two
+levels add, so the limit is shared out, with 2.5 % for ``afd_top`` and
+0.5 % for each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Drop, VDD / VSS
+     - Power
+     - Workload
+   * - ``afd_top``
+     - 2.5 %
+     - 1.63 % / 1.62 %
+     - 172.7 mW, whole block
+     - the top's bench
+   * - ``afd_port``
+     - 0.5 %
+     - 0.41 % / 0.47 %
+     - 36.3 mW each copy
+     - its own bench, one port at line rate
+   * - ``afd_fair``
+     - 0.5 %
+     - 0.46 % / 0.42 %
+     - 16.9 mW
+     - the top's bench, with ``u_fair`` where it stands
+
+The top's analysis feeds the power of each partition copy in through the
+copy's M6 straps. It takes that figure from the partition's own sign-off
+run, so the top's drop rests on 36.3 mW for each port copy and 16.9 mW for
+``u_fair``, as in the table. The top's worst drop added to the worse
+partition's gives at most 1.63 + 0.46 = 2.09 % (VDD) against 3 %. Every
+power figure takes the specification's estimates of 3.5 mW per SRAM and
+1.5 mW for the register file, and is an estimate.
+
+Scan
+----
+
+The block has 16 scan chains. Chains 0 to 14 are on ``clk``, chain 15 on
+``mgmt_clk``, so no chain crosses a clock domain. ``scan_en`` high selects
+shift, and both clocks then run at 100 MHz. Each chain shifts from
+``scan_in[n]`` to ``scan_out[n]`` on the south edge. The partitions' own
+chains (four in each ``afd_port`` of 776, 776, 776 and 773 flops, four
+in ``afd_fair`` of 898, 898, 898 and 895) are stitched into them as
+segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverting
+     - Segments
+   * - 0
+     - ``clk``
+     - 941
+     - yes
+     - ``u_port2`` 0
+   * - 1
+     - ``clk``
+     - 1,553
+     - yes
+     - ``u_port2`` 1, 2
+   * - 2
+     - ``clk``
+     - 881
+     - yes
+     - ``u_port2`` 3
+   * - 3
+     - ``clk``
+     - 1,553
+     - yes
+     - ``u_port3`` 0, 1
+   * - 4
+     - ``clk``
+     - 1,550
+     - no
+     - ``u_port3`` 2, 3
+   * - 5
+     - ``clk``
+     - 946
+     - no
+     - top flops only
+   * - 6
+     - ``clk``
+     - 906
+     - no
+     - ``u_fair`` 0
+   * - 7
+     - ``clk``
+     - 1,797
+     - yes
+     - ``u_fair`` 1, 2
+   * - 8
+     - ``clk``
+     - 1,008
+     - no
+     - ``u_fair`` 3
+   * - 9
+     - ``clk``
+     - 1,214
+     - no
+     - top flops only
+   * - 10
+     - ``clk``
+     - 1,553
+     - yes
+     - ``u_port0`` 0, 1
+   * - 11
+     - ``clk``
+     - 777
+     - yes
+     - ``u_port0`` 2
+   * - 12
+     - ``clk``
+     - 1,552
+     - no
+     - ``u_port0`` 3, ``u_port1`` 0
+   * - 13
+     - ``clk``
+     - 777
+     - yes
+     - ``u_port1`` 1
+   * - 14
+     - ``clk``
+     - 1,551
+     - yes
+     - ``u_port1`` 2, 3
+   * - 15
+     - ``mgmt_clk``
+     - 137
+     - yes
+     - top flops only
+
+An inverting chain delivers the complement of the bits shifted in, so the
+test patterns must account for it. The longest chain, 1,797 flops, takes
+18.0 us to load at 100 MHz. The lengths and polarities are those that the
+scan shift simulation traced on the routed netlists of run 022, where every
+chain shifted its pattern through.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``mgmt_rst_n`` the management side
+of the register port. Both are asynchronous at the pins and synchronized
+inside the block, and each may be asserted alone. What each one does to traffic and to the
+register port is specified in the interface document, section "Resets".
 
 Hand-off views
 --------------
 
-``make views`` builds, for each partition, the LEF abstract with its M6
-supply straps as pins and Liberty views at SS, TT and FF, each written in a
-session of its own from constraints without a driving cell. The top's GDS
-holds both partitions' layouts. The SRAM and register-file models of the
-kit have only a typical Liberty view, so every figure that rests on their
-timing is an estimate.
+``make views`` writes ``build/handoff/``. Every file comes from the routed
+databases through the flow. The netlists and parasitics are those of the
+export that flat timing reads. The kit has one set of extraction rules, so
+the SPEF files of the three corners are the same extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Content
+   * - ``afd_top/afd_top.gds``
+     - the assembled GDS with the partitions' layouts inside. The SRAM and
+       register-file cells are empty, since the kit has no layout for them.
+   * - ``afd_top/afd_top.v``, ``afd_top_{SS,TT,FF}.spef``
+     - routed netlist of the top (partitions as instances) and its
+       parasitics
+   * - ``afd_top/afd_top.{func,shift}.{SS,TT,FF}.sdc``
+     - constraints of each mode at each corner
+   * - ``afd_top/afd_top.budgets.tsv``
+     - every port group's budget, clock, reference pin and reference latency
+       by mode and corner
+   * - ``afd_top/afd_top.pins.tsv``
+     - every signal pin with its edge, layer and position
+   * - ``afd_port/``, ``afd_fair/``
+     - for each partition: LEF abstract, Liberty at SS, TT and FF, routed
+       netlist, SPEF at each corner, GDS, the SDC of each mode and corner,
+       the budget table, and ``LEVEL.latency.tsv`` with the clock latency at
+       each copy's pin
+   * - ``clock_latency.tsv``
+     - the latency tables above at SS, TT and FF
+
+The project's constraints take the budgets' reference from the sign-off
+command's support script, which the receiving site will not have. The SDC
+files of the hand-off are written instead by OpenSTA from a session that
+read the project's constraints on the routed netlist and parasitics of one
+corner, with the clock tree taken as built. Each names its reference
+register pin explicitly and states its units (ps, fF). ``make views`` then
+reads every one of them with the level's netlist in a bare OpenSTA session
+that refuses any ``source`` command. It fails on any message while reading,
+and wherever OpenSTA's ``check_setup`` finds an unconstrained endpoint, a
+port without a delay or an unclocked register that the project's own
+constraints do not leave open in the same mode and corner. The hand-off SDC
+files set propagated clocks, so they are meant for timing with the
+parasitics, not before a clock tree.
+
+Two findings stand in the project's constraints as in the hand-off files.
+``rst_n`` and ``mgmt_rst_n`` have no input delay, since they are bounded by
+a maximum delay instead. In shift mode OpenSTA leaves 1,542 scan inputs of
+``afd_port`` and its ``scan_out[3]`` unconstrained at every corner. The one we examined is
+launched by a flop with no clock arrival in that mode, and the cause is not
+known yet. The scan shift simulation passes through these chains, but
+their shift timing inside the partition is not shown by these files.
+
+The Liberty views of the partitions are written from their constraints
+without a driving cell, one corner a session. The block itself has no LEF
+abstract or Liberty view of its own in this hand-off.

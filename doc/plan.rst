@@ -15,18 +15,22 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 50 12 12
+   :widths: 12 11 41 9 9 9 9
 
    * - Level
      - Instances
      - Units
      - Cells (plan)
+     - Cells synthesized (run 022)
+     - Cells placed (run 022)
      - Memories
    * - ``afd_top``
      - 1
      - intake, epoch timer, register block and its clock crossing, verdict
        output, broadcast decode
      - 10,000
+     - 7,903
+     - 15,290
      - none
    * - ``afd_port``
      - ``u_port0`` to ``u_port3``
@@ -34,12 +38,22 @@ Levels and units
        posted writes, sweep and scrubbers, divider, drop compare, per-queue
        shares and counters
      - 22,000 each
+     - 13,910 each
+     - 16,874 each
      - 4 x ``fakeram_256x64``
    * - ``afd_fair``
      - ``u_fair``
      - latest-depth array, loop engine, loop state, broadcast
      - 18,000
+     - 15,850
+     - 18,117
      - 1 x ``fakeregfile_64x64``
+
+The specification's figure of 116,000 cells is an estimate.
+``QUEUES_PER_PORT`` is at 16, the top of its range, and no logic is added to
+reach a size. Run 022 routes 100,903 cells flat (four ``afd_port`` copies,
+``afd_fair`` and the top's own), not counting memories, tap cells and
+fillers.
 
 ``afd_port`` and ``afd_fair`` are hardened partitions. The four port
 partitions are one layout, instantiated without parameter overrides. The
@@ -344,8 +358,8 @@ The die adds 1.08 um (four rows) on every side and has the planned aspect
 ratio. The width is then rounded up to the M5 pitch, the height to the next
 mirror-safe value, and the core down to whole sites and rows. The scripts
 redo this for every netlist, so the figures below move with the RTL; they
-are from the netlists with ``QUEUES_PER_PORT`` = 16 (14,033 and 15,851
-cells), routed in runs 014 and 016. A growth that is 1 % off its factor
+are from the netlists with ``QUEUES_PER_PORT`` = 16 (13,910 and 15,850
+cells), routed in run 022. A growth that is 1 % off its factor
 moves the routed utilization by 0.3 point in ``afd_port`` and 0.5 point in
 ``afd_fair``. The floorplan check accepts 53 to 55 % on the routed layout,
 and the factor is measured again when a routed result leaves that band.
@@ -360,35 +374,35 @@ and the factor is measured again when a routed result leaves that band.
      - Routed cells (um2)
      - Routed utilization
    * - ``afd_port``
-     - 2,272.6 x 1.104 + 4 x 702.2
-     - 124.272 x 82.848
-     - 122.094 x 80.460
-     - 2,501.9
-     - 54.1 %
+     - 2,249.6 x 1.104 + 4 x 702.2
+     - 123.984 x 82.656
+     - 121.824 x 80.460
+     - 2,556.2
+     - 54.7 % (55.1 % with taps)
    * - ``afd_fair``
      - 2,599.8 x 1.087 + 234.1
      - 109.728 x 54.880
      - 107.568 x 52.650
-     - 2,814.3
-     - 53.8 %
+     - 2,835.5
+     - 54.2 % (54.6 % with taps)
    * - ``afd_top``
      - 
-     - 260.544 x 244.576
-     - same as the die
-     - 
-     - 
+     - 259.968 x 244.192
+     - 257.796 x 241.920
+     - 2,070.7
+     - 78.7 % (78.8 % with taps)
 
 The top is derived from the partitions' abstracts:
 
-- Width: 2 x 124.272 + 12.000 = 260.544 um. The east column starts at
-  x = 124.272 + 12.000 = 136.272 um, a multiple of 0.048 um.
-- Height: the south row stands on y = 0 (MX, 0 + 82.848 = 0.032 modulo
+- Width: 2 x 123.984 + 12.000 = 259.968 um. The east column starts at
+  x = 123.984 + 12.000 = 135.984 um, a multiple of 0.048 um.
+- Height: the south row stands on y = 0 (MX, 0 + 82.656 = 0.032 modulo
   0.064). The spine gaps above and below ``u_fair`` are the largest values
   up to 12 um that keep the next origin on the M6 grid, 12.000 um each.
-  ``u_fair`` is then at y = 94.848 um and the north row at
-  y = 94.848 + 54.880 + 12.000 = 161.728 um (2,527 M6 pitches), so the die
-  is 161.728 + 82.848 = 244.576 um tall.
-- ``u_fair`` is centred: x = 75.408 um, leaving 75.408 um of spine on each
+  ``u_fair`` is then at y = 94.656 um and the north row at
+  y = 94.656 + 54.880 + 12.000 = 161.536 um (2,524 M6 pitches), so the die
+  is 161.536 + 82.656 = 244.192 um tall.
+- ``u_fair`` is centred: x = 75.120 um, leaving 75.120 um of spine on each
   side for the intake (west) and the verdict logic (east).
 
 Channels are 12.000 um between the columns and 12.000 um between
@@ -468,7 +482,7 @@ strap pair (0.288 um wide, 0.096 um apart, centred on band tracks 4 and 10).
 A 0.288 um strap blocks three tracks on each side because wide metal needs
 0.072 um of spacing, so the pair fills tracks 1 to 13 of the band. Of the
 69 tracks outside the band, every third (band start + 3n + 1) belongs to the
-top: 23 tracks a period, 4.3 tracks a micron, and 344 over each port copy.
+top: 23 tracks a period, 4.3 tracks a micron, and 350 over each port copy.
 The partitions have no M6 track on those positions, so their router cannot
 use them. The band position, the period and the rule stand in one Tcl file
 that both levels read, and the top converts the reserved tracks of each copy
@@ -528,9 +542,9 @@ Inside a port partition, fed over its M6 straps:
   1.2 mV), three M5 straps over the macro (0.55 mV) and about 320 V4 cuts
   (0.2 mV), about 2.0 mV (0.3 %) in all.
 
-In the top, the port partitions draw 35.4 mW each in their own workload
-run, against about 22 mW planned, so 154 of the 165 mW enter the top's grid
-through the partitions' M6 straps. The first grid (M7 every 10.752 um, M8
+In the top, the port partitions draw about 36 mW each in their own workload
+run, against about 22 mW planned, so most of the top's power enters its
+grid through the partitions' M6 straps (162 of 173 mW in run 022). The first grid (M7 every 10.752 um, M8
 every 20 um and M9 every 10 um) dropped 3.96% on VDD, with the worst point
 inside ``u_port2``:
 
@@ -543,10 +557,10 @@ inside ``u_port2``:
 M7 pairs every strap period, phased as above, take the first term to about
 4 mV, and M8 and M9 pairs every 5.4 um (1.35 ohm/square, two or three
 straps under every pad) the second to about 3.5 mV. The sign-off analysis
-with the bump feed points gives 1.64% on VDD and 1.59% on VSS (run 015 and
-the top's partial sign-off run), within the top's 2.5%. Each partition
-measures its own share: 0.41% and 0.46% in ``afd_port``, 0.43% in
-``afd_fair``.
+with the bump feed points gives 1.63% on VDD and 1.62% on VSS (run 022),
+within the top's 2.5%, with each partition copy drawing the power of its
+own sign-off run. Each partition measures its own share: 0.41% and 0.47%
+in ``afd_port``, 0.46% and 0.42% in ``afd_fair``.
 
 Clocks and budgets
 ------------------
