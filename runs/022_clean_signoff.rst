@@ -108,4 +108,14 @@ The flat hold at FF, +4.1 ps, is on a descriptor input of the top
 stops at its 5 ps hold margin; the partitions' own paths read no worse than
 that flat.
 
+The release runs, one for each level in the same clone and build after
+the records were written, hold every check to the release bars and
+compare the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS afd_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_fair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The report excerpts are in ``runs/excerpts/022_*.txt``.

@@ -62,4 +62,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021,2026-12-20,afd_fair,signoff,+40.9,0,+13.3,0,0,3048.4,SIGNOFF PASS on the GDS that the top streams; recorded
 022,2026-12-21,afd_port,signoff,+9.5,0,+11.9,0,0,2556.2,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
 022,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
-022,2026-12-21,afd_top,signoff,+44.6,0,+3.9,0,0,2070.7,clock clusters of 40 um (3718abb) after clocks failed on one pin; SIGNOFF PASS recorded; IR 1.63%; hold buffers 3.84%
+022,2026-12-21,afd_top,signoff,+44.6,0,+3.9,0,0,2070.7,clock clusters of 40 um (3718abb) after clocks failed on one pin; SIGNOFF PASS recorded; release PASS; IR 1.63%; hold buffers 3.84%
