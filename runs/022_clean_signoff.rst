@@ -17,6 +17,12 @@ So each level then had a run with ``--record`` and a run with
 scan shift through every chain, the four-state reset run, flat timing at SS
 and FF, and both levels' checks.
 
+The top's ``equiv`` and ``rtl`` checks compare the partitions' scan inputs
+held low, as the RTL ties them. That hides nothing: a partition reads
+``scan_in`` only at the scan input of the first flop of each chain, whose
+scan mux selects it only while ``scan_en`` is high, and ``scan_en`` is held
+low in the same comparison. Both checks pass on that footing.
+
 The top's recorded run failed one check:
 
 .. code-block:: text
