@@ -53,13 +53,32 @@ $(TOP)/afd_top_final.png: $(TOP)/final.gds flow/common/gds_picture.py
 
 # The pictures of the documents, one for each level.
 .PHONY: pictures
-pictures: $(foreach level,$(PNR_LEVELS),$(BUILD)/pictures/$(level).png)
+pictures: $(foreach level,$(PNR_LEVELS),$(BUILD)/pictures/$(level).png $(BUILD)/pictures/$(level)_units.png)
 
 $(BUILD)/pictures/%.png: $(BUILD)/%/final.gds flow/common/gds_picture.py
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/common/gds_picture.py --gds $< \
 	  --layers $(TOP_KIT)/KLayout/asap7.lyp --show $(PICTURE_LAYERS) --width $(if $(filter afd_top,$*),600,560) \
 	  --out $@ > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+# Floorplan review pictures show the routed cells coloured by unit, with the macros and partitions but
+# without the grid or wires. Each reads the level's routed DEF and fails when it is missing.
+UNIT_PICTURES = $(foreach level,$(PNR_LEVELS),$(BUILD)/pictures/$(level)_units.png)
+UNIT_PICTURE_LEFS = $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_KIT)/lef/fakeram_256x64.lef $(TOP_KIT)/lef/fakeregfile_64x64.lef
+UNIT_PICTURE_NOTES_afd_port = --note "The hash has no registers and is drawn with intake." \
+  --note "scrub covers the four scrubbers."
+UNIT_PICTURE_NOTES_afd_top = --note "intake and verdict cover their four instances each."
+
+$(BUILD)/pictures/afd_top_units.png: $(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)).lef)
+
+$(UNIT_PICTURES): $(BUILD)/pictures/%_units.png: $(BUILD)/%/final.odb flow/common/unit_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/common/unit_picture.py --def $(BUILD)/$*/final.def \
+	  $(foreach file,$(UNIT_PICTURE_LEFS),--lef $(file)) \
+	  $(if $(filter afd_top,$*),$(foreach block,$(PNR_PARTITIONS),--lef $(call view_prefix,$(block)).lef)) \
+	  $(UNIT_PICTURE_NOTES_$*) --title "$* cells by unit after routing" --width $(if $(filter afd_top,$*),1400,1200) \
+	  --out $@ > $(@D)/$*_units.log 2>&1 || { tail -n 20 $(@D)/$*_units.log; exit 1; }
 
 # BUMP FEED POINTS
 # Prints the [power] sources of the sign-off configuration from the grid.
