@@ -70,8 +70,10 @@ Runs
 
 Each run starts with both resets low and releases them. Runs that need epoch
 ticks set ``EPOCH_CYCLES`` to 1,024. The figures are from Verilator on the
-full RTL, each the best of three on a shared machine. The twelve runs
-take 6.5 s together there, and all pass in both simulators.
+full RTL on a shared machine; ``registers`` and ``core_reset`` are from the
+sign-off bench run of run 023, the others each the best of three. The
+twelve runs take about 6 s together there, and all pass in both
+simulators.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +138,14 @@ take 6.5 s together there, and all pass in both simulators.
    * - ``registers``
      - reset values of the map, widths and lower limits, writes to read-only
        and unmapped addresses and to aliases of mapped ones, every active
-       ``TARGET`` written with its own value and read back, unmapped
-       inactive queues, counters under traffic
+       ``TARGET`` written with its own value and read back, one unmapped
+       alias of every target written and every target read again, a
+       ``LOOP_SHARE`` write after a full-scale depth report with
+       ``LOOP_PREVIOUS`` read back, unmapped inactive queues, counters under
+       traffic
      -
-     - 19,500
-     - 0.5
+     - 25,900
+     - 0.9
    * - ``depth``
      - the share used from visit + 6 and the old one up to visit + 5 in both
        directions; a report used from d + 4; two and four lanes on one queue
@@ -162,10 +167,11 @@ take 6.5 s together there, and all pass in both simulators.
        and the repeated access, each followed by an access in the first mgmt
        cycle after the release; a request raised while ``rst_n`` is low;
        ``rst_n`` while a loop-state write and a loop-state read wait for the
-       gap
+       gap; every ``TARGET`` written 12 cycles before a four-cycle ``rst_n``
+       and read back as 0
      - 2, 11, 13
-     - 8,900
-     - 0.3
+     - 22,000
+     - 0.7
    * - ``mgmt_reset``
      - ``mgmt_rst_n`` in mid-traffic; in the middle of a loop-state write,
        and at 12 points of seed writes and reads, each followed by an access
@@ -409,29 +415,50 @@ wrong set compare in the scrubber's hold. Three survive:
 These are reasoned from the interface and the probed runs, not proved.
 
 The fair-share partition is tested where it stands, by the top-level bench.
-Its draw catches 26 of 30 and 18 of 20 (bars 26 and 14). The survivors were
-not given better tests, since both bars are met, and they are not all
-analysed in full:
+Its draw caught 26 of 30 and 18 of 20 (bars 26 and 14), and every survivor
+that a pin can show then got a better test. The bench now catches 29 of 30
+and 20 of 20. The target mutants each sit in the copy of the target write
+for one queue (25, 50, 44 and 36 in this draw), so the new checks cover
+every queue.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Status
+     - Check
    * - ``afd_rf_64x64.sv``: bit 20 of the loop-state write mask stuck at 1
-     - not analysed
+     - a ``LOOP_SHARE`` write then clears bit 0 of the previous depth.
+       ``registers`` reports a depth with every bit set on one queue of
+       each port, lets a visit store it, and in the gap after that pass
+       writes ``LOOP_SHARE`` and reads ``LOOP_PREVIOUS`` back
    * - ``afd_fair_config.sv``: ``queue_mapped`` stuck at 1 in the target
        write
-     - a write to the target of a queue that is not active lands in a loop
-       that never runs; whether a read of that target can show it is not
-       analysed
+     - a write to an unmapped alias of a target (0x140 + g, 0x180 + g or
+       0x1C0 + g) lands in ``TARGET[g]``. ``registers`` writes one alias
+       of every target and then reads every target again
    * - ``afd_fair_config.sv``: ``serve && pending_write`` inverted in the
-       target write (and, in the control draw, ``serve`` stuck at 1 and the
-       same term inverted with the group compare)
-     - not analysed
+       target write, alone and with the group compare
+     - the target takes the data of every access to its address other than
+       a served write, reads included, and the data of the last access
+       once ``rst_n`` ends. ``registers`` reads every target a second time,
+       and ``core_reset`` writes every target just before a four-cycle
+       ``rst_n`` and reads it as 0 after the release
+   * - ``afd_fair_config.sv``: ``serve`` stuck at 1 in the target write
+     - a target write lands when it arrives rather than in the gap, and
+       lands again from the last access once ``rst_n`` ends. The
+       ``core_reset`` check above catches it
    * - ``afd_fair_datapath.sv``: bit 0 of ``valid`` stuck at 0 in ``busy``
-     - not analysed
+     - no pin shows it. The gap then opens one cycle early only when stage
+       0 alone holds a visit, which is the cycle after the first visit of
+       a pass. A pass visits its 4 x ``QUEUES_PER_PORT`` queues in
+       consecutive cycles, so the second visit is being issued in that
+       cycle and keeps the gap closed. A model check of the partition from
+       reset, with the register file's read data left free, proves that a
+       visit is being issued whenever stage 0 alone holds one. That
+       property check was run once outside the repository, with a
+       counter-property that fails as a guard against a vacuous proof, and
+       is not kept
 
 Known weaknesses
 ----------------
