@@ -361,11 +361,21 @@ Where requests meet
    * - two descriptors of one flow 2 or 3 cycles apart
      - the second sees the first's update exactly, as if the table were
        written at once
-   * - an epoch tick between them
-     - the second sees the first's counter halved once more
+   * - epoch increments between them
+     - the second sees the first's counter halved once more for each
+       increment. With EPOCH_CYCLES at 1,024 or more, at most one falls
+       between them.
    * - the scrubber and a descriptor on one set
-     - no visible effect; a stale way and an invalid way behave alike, so
-       scrubbing never changes a verdict
+     - the descriptor's verdict does not change, because a stale way and an
+       invalid way behave alike. Whether the scrubber has already removed a
+       stale word decides whether the descriptor writes that way, and so
+       can move a later claim (next row).
+   * - a port's descriptors keep one way of its flow table busy for 64
+       cycles in a row or more
+     - that way's scrubber can claim one of their writes to it, at most
+       once in 64 cycles. The claimed packet's verdict is unchanged, and
+       later packets see the table without that write, to the cycle as
+       section "Port partition" gives it
    * - two depth lanes on one queue in one cycle
      - the higher lane number wins
    * - a share broadcast and a descriptor of its queue
@@ -550,8 +560,11 @@ reset window given below, the outputs in every cycle n are:
 A table descriptor looks up and updates the table as the plan gives it
 (sections "Flow table" and "Pipeline"), with its own ``in_epoch``,
 ``in_length`` and ``in_sample``, as if each table descriptor wrote
-the table at once in its own cycle. For a hit, with rate the updated counter
-and fair the share of its queue::
+the table at once in its own cycle. The one exception is a write that a
+scrubber claims (see "Epoch rule"). The claimed descriptor's verdict is
+computed as usual, but it writes nothing to the claimed way, and every later
+descriptor sees that way as it was before. For a hit, with rate the updated
+counter and fair the share of its queue::
 
     drop = (rate > fair) and (in_random >= floor(fair x 2^16 / rate))
 
@@ -630,27 +643,139 @@ Epoch rule
 ~~~~~~~~~~
 
 The scrubbers read ``in_epoch`` in every cycle, so it must be valid in
-every cycle, whether or not a descriptor comes. A scrubber uses the memory
-of its way only in a free cycle, one in which no table descriptor reads the
-table and no posted write goes to that way. A table descriptor in cycle c
-reads all four ways in cycle c + 1 and writes in cycle c + 4, or in c + 5
-if another table descriptor comes in cycle c + 3. That write invalidates the
-stale ways of its set and stores its new word, if it has one. The new word
-is not written when the table descriptor two cycles before the write cycle
-has the same set and tag, because that descriptor writes the merged word.
-The scrubber of way w works on the set p that its pointer names:
+every cycle, whether or not a descriptor comes. The step of cycle n is
+``in_epoch`` in cycle n minus ``in_epoch`` in cycle n - 1, modulo 4,096. A
+step of k counts as k increments, and lag and decay follow the difference
+modulo 4,096.
 
-- In a free cycle n it skips p when p is the set of a table descriptor in
-  cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5 whose write falls in
-  cycle n. A descriptor of cycle n - 5 that has no new word and no stale way
-  writes nothing and holds no set. Otherwise the scrubber reads p.
+- From cycle R on, the steps of any L consecutive cycles must add up to at
+  most ceil(L / 16) + 31.
+- The fastest steady advance is therefore one increment in every 16
+  cycles. A single step can be as large as 32 after a quiet stretch, and a
+  step back (an advance of 4,096 minus its size) is never legal.
+
+The top advances ``in_epoch`` by one every EPOCH_CYCLES cycles, at least
+1,024, far inside this rule. The rule puts no limit on the descriptors,
+because the scrubbers keep pace at any load, as shown below.
+
+A scrubber uses the memory of its way in a free cycle, one in which no
+table descriptor reads the table and no posted write goes to that way. A
+table descriptor in cycle c reads all four ways in cycle c + 1 and writes in
+cycle c + 4, or in c + 5 if another table descriptor comes in cycle c + 3.
+That write invalidates the stale ways of its set and stores its new word, if
+it has one. The new word is not written when the table descriptor two cycles
+before the write cycle has the same set and tag, because that descriptor
+writes the merged word. A posted write goes to way w when it stores a new
+word there or invalidates it.
+
+The scrubber of way w works on the set p that its pointer names, in a read
+phase, a check cycle and, for a stale word, a write phase. It acts only in
+its turns. Every free cycle of the read or write phase is a turn. A cycle of
+those phases that is not free is a turn when a posted write goes to way w
+and the scrubber's waiting count equals W = 63. The waiting count is a 6-bit
+register. In every cycle of the read or write phase in which way w is not
+free, a cancelled write phase included, it increments, saturating at W. A
+turn sets it to 0, and the check cycle leaves it unchanged.
+
+- In a turn n of the read phase the scrubber skips p when p is the set of a
+  table descriptor in cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5
+  whose write falls in cycle n. A descriptor of cycle n - 5 that has no new
+  word and no stale way writes nothing and holds no set. Otherwise the
+  scrubber reads p.
 - In the cycle after the read it checks the word. A word that is not valid,
   or whose lag against ``in_epoch`` of the read cycle is below 24, is left.
-- A stale word is written invalid in the next free cycle, unless a table
-  descriptor has read set p since the scrubber's read.
+  A stale word starts the write phase.
+- In its first turn of the write phase the scrubber writes the word
+  invalid. The write is cancelled when a table descriptor has read set p
+  since the scrubber's read.
 - The pointer moves on (255 wraps to 0) at the end of the skip, check or
   write cycle. When the write is cancelled, the pointer moves at the end of
-  the free cycle that would have carried it.
+  the turn that would have carried it. The scrubber then returns to the
+  read phase.
+
+A scrubber that reads or writes in a turn that is not free claims that
+cycle. The posted write to way w is then not made, neither its new word nor
+its invalidation, and it is not made later either. The descriptor's writes
+to the other ways are made, and its verdict does not change. Every later
+table descriptor, the one two cycles before the write cycle included, sees
+way w as it was before the claimed write. The effect depends on what the
+lost write was:
+
+- A claimed update leaves the flow's previous word, so its next packet sees
+  the counter without the claimed packet's length.
+- A claimed insertion is not made, and the flow's next packet misses again.
+- A claimed invalidation leaves the stale word, which behaves as an invalid
+  one until a scrubber or a later descriptor of the set removes it.
+
+A turn that is not free, in which the scrubber skips its set or cancels its
+write, claims nothing. The posted write is made, and the pointer moves on as
+in a free turn. A scrubber claims at most one cycle in any 64 consecutive
+cycles, and none while its way is free at least once in every 64
+consecutive cycles.
+
+A new word that is dropped for a merge leaves its way free in that write
+cycle. The scrubber of that way has a turn there, or checks there after a
+read in the cycle before, so its count is 0. The merged word is written two
+or three cycles later, long before the count can reach W. A merged word is
+therefore never claimed, and of two descriptors of one flow two or three
+cycles apart the second sees the first's update exactly.
+
+For example, take a table that is empty after the sweep and a constant
+``in_epoch``. Two sampled flows of sets 10 and 20, both with start way 0,
+take turns at one table descriptor every two cycles from cycle t. They
+insert into way 0 and then hit, so from cycle t + 3 way 0 has a read in
+every odd cycle after t and a write in every even one. Scrubber 0, with its
+pointer clear of sets 10, 20 and 30, goes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 34 12
+
+   * - Cycle
+     - Way 0
+     - Scrubber 0
+     - Count
+   * - t + 2
+     - free
+     - reads its set
+     - any
+   * - t + 3
+     - read
+     - checks, leaves the word, and the pointer moves on
+     - 0
+   * - t + 4 to t + 66
+     - read or write
+     - waits in the read phase
+     - 0 to 62
+   * - t + 67
+     - read
+     - waits
+     - 63
+   * - t + 68
+     - write of the descriptor of t + 64
+     - reads its next set and claims the cycle
+     - 63
+   * - t + 69
+     - read
+     - checks
+     - 0
+   * - t + 70 to t + 133
+     - read or write
+     - waits in the read phase
+     - 0 to 63
+   * - t + 134
+     - write of the descriptor of t + 130
+     - reads and claims the cycle
+     - 63
+
+A sampled flow of set 30 with start way 0 that takes the place of the
+descriptor of t + 64 loses its insertion, so its next packet, in cycle
+t + 72, misses again with drop 0.
+
+Release 1.1, which this document describes, adds the claim. In release 1.0
+a scrubber waits for a free cycle however long that takes, and the epoch
+rule of that release limits instead how long the traffic may keep one way
+busy.
 
 When no table descriptor has come and no word has been stale since the
 sweep, the pointer in cycle n is floor((n - R - 257) / 2) modulo 256.
@@ -658,31 +783,62 @@ sweep, the pointer in cycle n is floor((n - R - 257) / 2) modulo 256.
 A set costs a scrubber at most two cycles when skipped, three when left and
 five when written, as long as its way is free at least every other cycle.
 That holds for any traffic in which descriptors do not write the way, at
-full load as well, so a pass over 256 sets takes at most 1,280 cycles
-(1,024 at exactly one table descriptor every two cycles). An entry turns
-stale 24 increments after its last write and would look live again 4,096
-increments after it. In between it must meet its scrubber twice, because
-the first visit may find a descriptor in the set whose older epoch still
-sees the entry live. Two passes and the pipeline take about 2,570 cycles,
-less than 4,072 increments at one a cycle take, so ``in_epoch`` may
-increment in every cycle.
+full load as well, so a pass over 256 sets then takes at most 1,280 cycles
+(1,024 at exactly one table descriptor every two cycles). With the way never
+free, the scrubber waits W cycles and takes the next write cycle, at most
+two cycles later, because two table descriptors never read in consecutive
+cycles. The write phase waits as long again after the check. Free cycles
+only end a wait sooner, so under any legal input every set of every way is
+visited (skipped, left or written) within N cycles of its previous visit,
+as the table below gives.
 
-- The fastest legal advance is one increment in every cycle.
-- ``in_epoch`` may also step by more than one. A step of k acts as k
-  increments at once, and lag and decay follow the difference modulo
-  4,096. The sum of the steps over any 2,600 consecutive cycles must stay
-  at or below 4,000, so a step back (an advance of 4,096 minus its size) is
-  never legal.
-- A way that is written in every write cycle has no free cycle, and its
-  scrubber stops. That needs one table descriptor every two cycles, each of
-  which writes the same way, for example two flows of that way taking
-  turns. A stale entry of that way in a set that the traffic does not touch
-  then reads as live once its epoch field comes round. A run that keeps a
-  way busy like this for S consecutive cycles, with E cycles between
-  increments, must keep 2,570 + S below 4,072 x E.
+An entry turns stale when its lag reaches 24, which takes 24 to 55
+increments after its last write because a single step can be 32. It would
+look live again once its lag reaches 4,096. The first turn in which the
+scrubber skips or reads the entry's set, at least five cycles after the
+entry turned stale, removes it. Either the scrubber writes it invalid, or a
+table descriptor that holds the set in that turn, or reads it after the
+scrubber, is recent enough to see the entry stale and invalidates or
+overwrites it. That descriptor's write is never claimed. The scrubber
+claims nothing in a turn in which it skips or cancels, and when the write
+comes it has waited only a few cycles since that turn. A visit that starts
+less than five cycles after the entry turned stale may meet a descriptor
+whose older epoch still sees the entry live. That visit ends at most W + 3
+cycles after it starts, so the entry is gone within N + W + 7 cycles of
+turning stale.
 
-The top advances ``in_epoch`` by one every EPOCH_CYCLES cycles, at least
-1,024, far inside this rule.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Bound
+     - In terms of W
+     - W = 63
+   * - cycles for a skipped set
+     - W + 2
+     - 65
+   * - cycles for a set left
+     - W + 3
+     - 66
+   * - cycles for a set written
+     - 2W + 5
+     - 131
+   * - N, cycles between two visits of a set
+     - 256 x (2W + 5)
+     - 33,536
+   * - D, cycles from staleness to removal
+     - N + W + 7
+     - 33,606
+   * - increments in D cycles
+     - ceil(D / 16) + 31
+     - 2,132
+   * - highest lag of a stale entry
+     - 55 + increments in D cycles
+     - 2,187
+
+The highest lag must stay below 4,096, which leaves 4,096 - 55 = 4,041
+increments after an entry turns stale. The bound holds for W up to 122,
+and W = 63 is the largest value of a 6-bit count.
 
 Reset and sweep at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,7 +863,8 @@ is enough.
 - The sweep writes zeros to set i of all four ways in cycle R + 1 + i, 256
   cycles in all. Descriptors in cycles R to R + 255 bypass the table with
   drop 0 and are counted as usual. STATUS bit 0 is 1 from cycle R + 257,
-  and the scrubbers start in that cycle with every pointer at 0.
+  and the scrubbers start in that cycle with every pointer and every
+  waiting count at 0.
 
 The top drives ``rst_n`` from its reset synchronizer, so it changes only
 after a rising edge of ``clk`` and, once low, stays low for at least two

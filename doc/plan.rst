@@ -233,15 +233,18 @@ invalidate mask until they are written. Stage 3 of the next descriptor
 compares its set with the in-flight set. When they are equal, stage 4 uses
 the in-flight word in place of the SRAM data of that way, and treats the ways
 in the invalidate mask as invalid. The in-flight word's lag is computed from
-its own epoch field, so an epoch tick between the two descriptors halves the
-forwarded counter once more. The shortest epoch is 1,024 cycles, so at most
-one tick falls between them. A flow's update is thus visible to its next
-packet two cycles later.
+its own epoch field, so every epoch increment between the two descriptors
+halves the forwarded counter once more. The top's shortest epoch is 1,024
+cycles, so at most one increment falls between them there, although the
+partition's epoch rule allows a single step of up to 32. A flow's update is
+thus visible to its next packet two cycles later.
 
 A posted new word is dropped when, in its write cycle, the next descriptor
 is in stage 3, touches the table and has the same set and tag. That
 descriptor will hit the forwarded word and write the merged one.
-Invalidations are never dropped.
+Invalidations are never dropped for a merge. A scrubber can also claim a
+write cycle of its way, and then that way's part of the write is lost
+(section "Sweep and scrubbers").
 
 Sweep and scrubbers
 ~~~~~~~~~~~~~~~~~~~
@@ -252,22 +255,60 @@ bypass the table and get drop 0.
 
 The sweep engine then stays on as four scrubbers, one pointer a way. A
 scrubber reads its set in a cycle when its SRAM has neither a read nor a
-write. In a later such cycle it writes the word invalid if it was valid and
-stale. It skips a set held by a descriptor in stages 2 to 5, and drops its
-write if a descriptor reads or writes that set between the scrubber's read
-and write. The pointer then moves on. SCRUB_POSITION gives the pointers.
+write, or in a write cycle that it claims (below). In a later such cycle it
+writes the word invalid if it was valid and stale. It skips a set held by a
+descriptor in stages 2 to 5, and drops its write if a descriptor reads or
+writes that set between the scrubber's read and write. The pointer then
+moves on. SCRUB_POSITION gives the pointers.
 
 A descriptor writes one way with a new word, so three SRAMs are idle in
 every write cycle, and every SRAM is idle in every read-free, write-free
-cycle. A scrubber can stall only while every write cycle of its port writes
-its own way, for example when two flows of that way take turns at full rate.
-Each write to a set also invalidates the set's other stale ways, so a dead
-entry in a set that a busy flow holds is cleared by that flow's own writes.
-A dead entry of the stalled way in any other set is not. An entry that is
-neither written nor scrubbed reads as young again after 4,096 epochs (3.5 ms
-at the shortest epoch), so a stall of that length lets such an entry hit
-again. This needs every table write of one port to land in one way for 3.5
-ms, and it is listed as a known weakness in the verification notes.
+cycle. Only a way that every write cycle writes has no idle cycle, for
+example when two flows of that way take turns at full rate. Its scrubber
+would stall, and a dead entry of that way in a set that the traffic does not
+touch would read as young again after 4,096 epochs. To avoid that, a
+scrubber that has waited W = 63 busy cycles claims the next write cycle of
+its way:
+
+- The table leaves that way out of the posted write. Its new word or
+  invalidation there is lost, not delayed, and the writes to the other ways
+  are made.
+- The scrubber reads or writes its own set in that cycle. When it would only
+  skip the set or drop its write, it claims nothing and the posted write
+  goes ahead.
+- Stage 3 of the next descriptor, which forwards the in-flight word in that
+  cycle, takes the claimed way from its own SRAM data instead.
+
+Every descriptor therefore sees the table as it is written. The claimed
+descriptor's set is never the scrubber's set, because the scrubber skips a
+set held in stages 2 to 5 and drops its write after a descriptor reads the
+set. A merged word is never claimed. The write cycle that drops the posted
+word leaves its way idle, so that way's scrubber has a turn there, or checks
+there right after a read, and its count starts again from 0. The merged word
+is written two or three cycles later, long before the count can reach W. No
+insertion can duplicate a live tag. A descriptor inserts only when no way of
+its set holds its tag live as it sees the set, and a lost insertion leaves
+an invalid or stale way, which the next descriptor also sees as free.
+
+The claimed descriptor's verdict comes from its own read and forwarding and
+does not change. A lost update leaves the flow's counter short by that
+packet's length, a lost insertion leaves the flow out of the table until a
+later sampled miss, and a lost invalidation leaves a stale word for the
+scrubber or the set's next descriptor. A scrubber claims at most one write
+cycle in 64, and none while its way is idle at least once in every 64
+cycles, so at worst one in 32 of the writes of a way without an idle cycle
+is lost. Together the counters of that way's flows then read at most one
+part in 32 low, for packets of equal length. One flow loses at most one
+update in 64 cycles, so a flow that sends p of the 32 descriptors in those
+cycles reads at most 1/p low, 1/16 for one of two flows that take turns. A
+rate that reads low by a fraction e lets the flow keep fair/(1 - e) instead
+of fair, 3 % above its share at e = 1/32 and 7 % at e = 1/16. At the port's
+line rate such a run is made of minimum-size packets only, so a lost update
+is one such packet.
+
+The cycle-by-cycle rules, the bound on a pass and the epoch rule that
+follows from it are in the interface document (section "Port partition",
+"Epoch rule").
 
 Divider and drop
 ~~~~~~~~~~~~~~~~

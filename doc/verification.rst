@@ -10,11 +10,24 @@ the divider and drop rule, the per-queue shares, the fair-share loop with its
 pass schedule, depth array and arithmetic, the share broadcast timing, and
 every register and counter.
 
-The table is modelled as if every descriptor wrote it at once. The interface
-promises exactly that for descriptors two or three cycles apart, and states
-that scrubbing never changes a verdict, so the model has no posted writes,
-forwarding or scrubber of its own. Any departure of the pipeline from the
-atomic table shows up as a wrong verdict.
+The table is modelled as if every descriptor wrote it at once, so the model
+has no posted writes, forwarding or scrubber of its own. The interface
+promises exactly that for descriptors two or three cycles apart, and a stale
+way behaves as an invalid one, as long as no scrubber claims a write. A
+scrubber can claim a write only once its way has been busy for 64 cycles in
+a row, the claimed cycle included, and a claim changes later verdicts
+(interface document, section "Epoch rule"). The model has no claims. Every
+run therefore follows the reads and posted writes of each way, with the
+timing that the interface gives them, from the descriptors and the model's
+table, and fails where a way could have been busy for 64 cycles in a row.
+The model also invalidates stale ways that a scrubber may already have
+cleared, so the count can only run high. In a probed copy of the RTL it
+never ran low in the twelve runs, outside the cycle in which ``rst_n``
+asserts, and it ran high only around resets and once in ``aging``. The
+``scrub`` run keeps every busy stretch of a way shorter than W = 63 cycles.
+The partition bench steps the scrubbers with their claims and is the
+reference for them. Any departure of the pipeline from the atomic table
+shows up as a wrong verdict.
 
 How the bench checks
 --------------------
@@ -193,9 +206,10 @@ simulators.
        it has wrapped past 255, and under a line-rate flow that holds one
        set, each step bounded by the cycles between the reads; quotient
        edges; collisions of a scrubber with new flows in its own set,
-       described below
+       described below. The scrubbed way is never busy for more than 43
+       cycles in a row, so no scrubber claims a write
      - 3
-     - 33,200
+     - 31,100
      - 0.8
 
 Near twins
@@ -219,16 +233,17 @@ cover all 104 tuple bits between them.
 Scrubber collisions
 -------------------
 
-A scrubber only matters where it meets a descriptor on the same set, and
-at random such meetings are rare. The ``scrub`` run arranges them. Way p
-of port p is filled in every set but five, and the fill is left to go
-stale. Just before it does, four blocker flows in four of those sets take
-turns at line rate, each writing way p, so that way p has a read or a
-write in every cycle and its scrubber stands still. An opener, a flow in
-a blocker set that writes another way, then gives way p exactly one free
-cycle. After a free cycle the scrubber has either read its set (its
-pointer stays) or written it (its pointer moves on), so the bench reads
-``SCRUB_POSITION`` after each opener until the pointer stays. At that
+A scrubber only matters where it meets a descriptor on the same set, and at
+random such meetings are rare. The ``scrub`` run arranges them. Way p of
+port p is filled in every set but five, and the fill is left to go stale.
+Just before it does, four blocker flows in four of those sets take turns at
+line rate, each writing way p, so that way p has a read or a write in every
+cycle and its scrubber waits. An opener, a flow in a blocker set that writes
+another way, then gives way p exactly one free cycle. Openers come often
+enough that way p is never busy for 63 cycles in a row, so the scrubber
+never claims a write. After a free cycle the scrubber has either read its
+set (its pointer stays) or written it (its pointer moves on), so the bench
+reads ``SCRUB_POSITION`` after each opener until the pointer stays. At that
 point the scrubber has read a stale word and must still write it.
 
 A new flow is then inserted into that stale way, and the scrubber must
@@ -258,9 +273,10 @@ Port partition bench
 "Port partition" specifies its pins, and is the bench of the partition's
 sign-off. Its model (package ``afd_port_model_pkg``) takes the flow table,
 hashes and verdict type of the top-level model, counts epochs without the
-12-bit wrap, and steps the four scrubbers cycle by cycle from the epoch
-rule of the interface, so every ``SCRUB_POSITION`` read has one right
-value. The bench drives ``in_epoch``, ``in_sample``, ``in_random`` and the
+12-bit wrap, and steps the four scrubbers cycle by cycle from the epoch rule
+of the interface, claims included, so every ``SCRUB_POSITION`` read and
+every verdict after a claim has one right value. It is the reference for
+claims. The bench drives ``in_epoch``, ``in_sample``, ``in_random`` and the
 share broadcast directly.
 
 From cycle 2 on the bench compares ``out_valid``, ``out_drop``,
@@ -283,64 +299,81 @@ request, the scrubber pointers, ``FAIR_SHARE`` and ``STATUS``.
        every 256 cycles, epoch ticks and register reads under traffic; 500
        verdicts per 1,000 cycles at a latency of 14. Its activity gives the
        partition's power
-     - 10,617
-     - 0.14
+     - 10,628
+     - 0.12
    * - ``forward``
      - a full set, one flow at spacings of 2, 3 and 4 cycles, ticks at every
-       phase, epoch steps of several increments, near twins on all 35 hash
-       bits, 240 quotient edges with the draw at q - 1, q and q + 1
-     - 13,528
-     - 0.07
+       phase, steps of 2 to 14 increments between two packets of a flow,
+       single steps of 13, 23, 24 and 32 after a quiet stretch with the
+       decayed counter probed at q - 1 and q and a flow sent on both sides
+       of the step, in each way a stale insert followed two or three cycles
+       later by a miss in its set that must leave the new word, near twins
+       on all 35 hash bits, 240 quotient edges with the draw at q - 1, q and
+       q + 1
+     - 16,756
+     - 0.14
    * - ``aging``
      - saturation, lag 23 against 24, stale tags that miss, stale inserts
        read before a scrubber reaches them, live words that keep hitting
        after the scrubbers pass, an idle port across epochs
-     - 27,263
+     - 27,274
      - 0.18
    * - ``wrap``
-     - over 4,096 epochs at one increment a cycle with traffic: 96 stale
-       flows miss after the wrap. An idle port whose last set holds four
-       words, with epoch steps of 3. A busy way held for 1,400 cycles,
-       inside the epoch rule, still scrubbed before the wrap
-     - 11,830
-     - 0.07
+     - one wrap of the epoch at one increment every 16 cycles: 96 stale
+       flows under traffic miss after it, and so do the four words of an
+       idle port's last set. Then two flows of one way take turns at line
+       rate for about 65,000 cycles. That way's scrubber claims 985 of their
+       updates, its ``SCRUB_POSITION`` is read every 8,000 cycles, and it
+       must still clear a stale victim half the table ahead of its pointer.
+       The victim hits on release 1.0, which has no claims
+     - 70,714
+     - 0.71
    * - ``sweep``
      - descriptors from R, the bypass and table boundary at R + 255 and
        R + 256, ``STATUS`` and the pointers read in every cycle around
        R + 256, resets of one and two cycles, no table content surviving a
        reset
-     - 2,318
-     - 0.01
+     - 2,329
+     - 0.02
    * - ``errors``
      - descriptors in consecutive cycles, errors that would have hit, all
        16 queues, lengths 0 and 16,383
-     - 4,692
+     - 4,703
      - 0.04
    * - ``registers``
      - the whole map and its aliases, writes that return 0 and change
        nothing, 40 requests in consecutive cycles under traffic
-     - 2,728
-     - 0.02
+     - 2,739
+     - 0.03
    * - ``reset``
      - 24 resets of one to four cycles in mid-traffic, requests from A - 2
        to R + 1, broadcasts and descriptors in the cycles around each
        release
-     - 12,643
-     - 0.09
+     - 12,654
+     - 0.10
    * - ``shares``
      - a broadcast used from the next cycle in both directions,
        ``FAIR_SHARE`` read in the cycles around it, a broadcast every cycle
-     - 4,557
-     - 0.03
+     - 4,568
+     - 0.04
    * - ``random`` (seeds 1 and 2)
      - random gaps, early descriptors, share passes and register traffic
-     - 12,418
-     - 0.11
+     - 12,429
+     - 0.13, 0.12
    * - ``scrub``
      - pointers that wrap while idle and skip a held set, collision rounds
-       on all four ways, a table read in the scrubber's check cycle
-     - 11,669
-     - 0.10
+       on all four ways with no claim, a table read in the scrubber's check
+       cycle. Then claims on way 0 while flows of sets 10 and 20 take turns
+       on it: a new flow of set 30 whose insertion is lost and which misses
+       four slots later, a lost update probed at q - 1 and q, a lost
+       invalidation that the scrubber then writes itself, a lost
+       invalidation beside a merged word, and ways 0 and 1 claimed in one
+       cycle. In each way, a lost insertion into the only free way of a set
+       and, two cycles later, another flow of that set that must take the
+       way. ``SCRUB_POSITION`` of way 0 is read 18 times after way 0 has had
+       no free cycle for more than 63 cycles
+     - 16,934
+     - 0.16
 
 The runs take under a second together in Verilator. The sign-off run of
 the partition (run 021) gives coverage of 98.5 % of lines and 97.0 % of
@@ -463,15 +496,13 @@ every queue.
 Known weaknesses
 ----------------
 
-- A scrubber stalls while every table write of its port lands in its own
-  way, for example two flows of that way taking turns at line rate. A stale
-  word of that way in any other set then stays, and once the stall has
-  lasted 4,096 epochs (4.2 million cycles, 3.5 ms, at the shortest epoch)
-  it reads as young again and hits. A run of the partition bench outside the
-  epoch rule of the interface (an increment every 8 cycles, about 33,000
-  cycles of such traffic) returned the dead word as a hit with drop 1. The
-  run was removed, since its inputs break the partition's rule, and no run
-  at the top reaches that length.
+- A scrubber whose way has been busy for 64 cycles in a row can claim a
+  write, and that write is lost. A way that is never free loses up to one in
+  32 of its writes. The counter of one of two flows that take turns on such
+  a way reads up to 1/16 low, so that flow keeps up to about 7 % above its
+  share. A lost insertion leaves the flow unpoliced until its next sampled
+  miss. The top-level model has no claims, so at the top these effects are
+  only checked to be absent.
 - The top-level bench reaches no epoch wrap, so at the top the scrubbers,
   the invalidation of stale ways and the per-cycle ``in_epoch`` register
   are shown only by the partition bench's ``wrap`` run.

@@ -63,3 +63,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022,2026-12-21,afd_port,signoff,+9.5,0,+11.9,0,0,2556.2,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
 022,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff at 2435c15; SIGNOFF PASS recorded; release PASS
 022,2026-12-21,afd_top,signoff,+44.6,0,+3.9,0,0,2070.7,clock clusters of 40 um (3718abb) after clocks failed on one pin; SIGNOFF PASS recorded; release PASS; IR 1.63%; hold buffers 3.84%
+023,2026-12-21,afd_port,signoff,+9.5,0,+11.9,0,0,2556.2,release 1.0 rebuilt from 66d14a1 on a new machine; SIGNOFF PASS; figures of run 022; DRC seeds 1-3 cover 50.4% of tiles
+023,2026-12-21,afd_fair,drc,,,,,0,,DRC seeds 1-4 cover 78.8% of tiles; no marker
+023,2026-12-21,afd_top,drc,,,,,0,,DRC seeds 1-2 cover 28.6% of tiles; no marker

@@ -46,3 +46,23 @@ $(CHECK_DIR)/%/place.v: $(BUILD)/%/place.def scripts/write_netlist.tcl
 # Every check must fail on its bad input.
 check-cases:
 	BUILD=$(BUILD) $(CHECK_PYTHON) tests/cases/bad_layouts.py
+
+# DRC COVERAGE
+# On a die of more than 36 windows the sign-off command's deck checks a sample, and each seed draws another.
+# make drc-seeds LEVEL=afd_top SEEDS="1 2 3" runs the command's drc once for each seed, each into a folder of
+# its own, skips a seed whose report is already there, and tabulates the windows seen so far.
+DRC_DIR := $(BUILD)/drc
+SEEDS ?= 1
+.PHONY: drc-seeds
+drc-seeds:
+	@test -n "$(LEVEL)" || { echo "drc-seeds needs LEVEL"; exit 1; }
+	@mkdir -p $(DRC_DIR)/$(LEVEL)
+	@status=0; \
+	for seed in $(SEEDS); do \
+	  test -f $(DRC_DIR)/$(LEVEL)/seed$$seed/report.json || \
+	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_DIR)/$(LEVEL)/seed$$seed \
+	      > $(DRC_DIR)/$(LEVEL)/seed$$seed.log 2>&1 || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(BUILD)/$(LEVEL)/final.def \
+	  $$(ls -d $(DRC_DIR)/$(LEVEL)/seed* | grep -v '\.log$$' | sort -V) || status=1; \
+	exit $$status
