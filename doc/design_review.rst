@@ -159,3 +159,108 @@ Second review
      - A hit needs a valid way, an equal tag and a lag below 24. A stale
        way is treated exactly as an invalid one.
      - ``aging``: a stale tag never hits; the model has no scrubber
+
+Release 1.1 review
+------------------
+
+Release 1.1 changes the port partition's scrubbers: after 63 busy cycles a
+scrubber claims the next write cycle of its way (interface document,
+section "Epoch rule"). The weakness that called for it is row 16. The
+change was read before its RTL by a reviewer who had no part in it, and
+rows 17 to 25 are that reader's findings. Partition bench runs are marked
+as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - Two flows of one way take turns at line rate, so every write cycle
+       of the port writes that way and its scrubber stops. A stale word of
+       that way in a set that the traffic leaves alone hits again with a
+       dead flow's count once its epoch field comes round.
+     - high
+     - The scrubber claims a write cycle of its way after 63 busy cycles,
+       so every set of every way is visited within N = 33,536 cycles, and
+       ``in_epoch`` advances at the pins by at most ceil(L/16) + 31 in any
+       L cycles, so a stale word is gone long before it could alias.
+     - partition bench ``wrap``: a way kept busy past the wrap with a stale
+       victim in an untouched set, which hits on release 1.0 and misses on
+       1.1; the visit bound asserted in every partition run
+   * - 17
+     - Claims make verdicts depend on the scrubbers, which neither the
+       top-level model nor the verification notes allowed for; the
+       top-level ``scrub`` run made 333 claims that no check saw.
+     - high
+     - The partition model steps the four scrubbers with their claims. The
+       top-level model has none, so the top-level bench fails wherever a
+       way could have been busy for 64 cycles, and its ``scrub`` run keeps
+       every busy stretch under 63 cycles. This supersedes the last column
+       of row 15.
+     - every partition run; every top-level run (busy-way check, 0 claims,
+       longest stretch 43 cycles in ``scrub``)
+   * - 18
+     - The partition bench stepped ``in_epoch`` once a cycle, which the new
+       epoch rule forbids.
+     - medium
+     - The bench's epoch monitor holds every run to the window rule, and
+       the wrap runs at one increment per 16 cycles.
+     - epoch monitor in every partition run, seen to fail on a step of 33
+       and on two steps of 20 in 103 cycles
+   * - 19
+     - At W = 63 two passes of the pointer no longer fit in the epoch
+       budget, so the document's two-pass argument fails.
+     - medium
+     - The bound rests on one visit: a stale entry is removed within
+       N + W + 7 cycles, at most 2,132 increments, against 4,041.
+     - visit bound (33,536 cycles) in every partition run, seen to fail at
+       ``+visit_bound=2000``
+   * - 20
+     - Whether a descriptor invalidates a stale word depends on whether the
+       scrubber cleared it first, which moves the next claim.
+     - medium
+     - The document says so, and the model keeps stale and invalid words
+       apart and steps the scrubbers exactly.
+     - partition bench ``scrub`` and ``wrap`` (claimed invalidations)
+   * - 21
+     - The wait count could be read two ways: when the first claimable
+       cycle comes, and whether a cancelled write waits for ever.
+     - low
+     - The count is defined as a register, cancelled writes counted, with
+       a worked timeline.
+     - partition bench ``scrub``: flows F and G take turns, H's insertion
+       is claimed and H misses
+   * - 22
+     - The reason given for a merged word never being claimed was
+       incomplete.
+     - low
+     - The merge-drop cycle is free for that way and restarts the count;
+       the document gives that reason.
+     - partition bench ``scrub``: a claim beside a merge
+   * - 23
+     - A step of up to 32 can make an entry first stale at 55 increments,
+       so the budget is 4,041, not 4,072.
+     - low
+     - The document uses 4,041.
+     - partition bench ``forward``: single steps of 13 to 32 after a quiet
+       stretch
+   * - 24
+     - The verification notes listed no run for a claimed update,
+       insertion or invalidation, two scrubbers claiming in one cycle, or
+       ``SCRUB_POSITION`` under a never-free way.
+     - low
+     - The partition bench covers each and counts them.
+     - partition bench ``scrub`` and ``wrap`` (counts in the verification
+       notes)
+   * - 25
+     - Passages on the scrubber's idle cycles and on epoch steps no longer
+       matched the partition's rules, and the documents did not say which
+       release claims.
+     - low
+     - Text fixed; the interface says release 1.0 had no claim.
+     - none (documents)
