@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/views.mk
+-include flow/eco.mk
 include flow/gate.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
@@ -56,10 +57,11 @@ build/%/place.v build/%/place.compare.v: build/%/place.odb flow/common/netlist.t
 include ci.mk
 
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run at a time,
-# and beside them the project's own checks, which read only the built layouts. A failing item stops nothing here:
-# each result is kept, and the target fails at the end if any did.
-SIGNOFF_LEVELS = afd_port afd_fair afd_top
+# Release 1.0's levels from their RTL to GDS, the ECO of release 1.1 on them, and then the sign-off command on
+# each level of 1.1, partitions first, one run at a time, and beside them the project's own checks, which read
+# only the built layouts of 1.1 (the ECO's tree). A failing item stops nothing here: each result is kept, and
+# the target fails at the end if any did.
+SIGNOFF_LEVELS = afd_port_eco afd_fair afd_top_eco
 # --record renews runs/signoff.csv, and --release holds each level to the release bars and compares its figures
 # with that record, so the two take runs of their own.
 SIGNOFF_FLAGS ?=
@@ -73,11 +75,12 @@ OWN_LOG = $(BUILD)/checks/own_checks.log
 signoff:
 	$(MAKE) pnr-afd_port pnr-afd_fair
 	$(MAKE) gds-afd_top export views
+	$(MAKE) eco
 	@mkdir -p $(dir $(OWN_LOG))
 	@status=0; \
 	( own=0; \
 	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; own=1; }; \
+	    $(ECO_TREE_MAKE) $$check || { echo "own check $$check failed"; own=1; }; \
 	  done; \
 	  exit $$own ) > $(OWN_LOG) 2>&1 & own_pid=$$!; \
 	for level in $(SIGNOFF_LEVELS); do \

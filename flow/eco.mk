@@ -1,0 +1,146 @@
+# RELEASE 1.1: FUNCTIONAL ECO OF afd_port
+# The released RTL and flow stay as they are, so that make rebuilds release
+# 1.0's databases. The ECO patches a copy of the sources, synthesizes the
+# patched afd_port, and patches its routed database. The released top and
+# afd_fair are used as built.
+#
+# $(ECO_TREE) is laid out like the build folder: afd_port holds the patched
+# layout, afd_fair links to the released one, and afd_top links to the
+# released top's files and holds its own GDS, which streams the patched
+# partition. A make of its own with BUILD=$(ECO_TREE) then builds views,
+# export, pictures and checks with the ordinary rules.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PORT := $(ECO_TREE)/afd_port
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model designs design.json
+ECO_SOURCE_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f)) design.json
+
+# PATCHED SOURCES
+$(ECO_SRC).inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/common/eco_sources.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: $(ECO_SRC).inputs
+	python3 flow/common/eco_sources.py --out $(ECO_SRC) $(foreach item,$(ECO_COPIED),--copy $(item)) \
+	  $(foreach patch,$(ECO_PATCHES),--patch $(patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/design.json
+
+ECO_RTL_afd_port = $(addprefix $(ECO_SRC)/,$(RTL_afd_port))
+ECO_RTL_afd_top = $(addprefix $(ECO_SRC)/,$(RTL_afd_top))
+
+# SYNTHESIS OF THE PATCHED PARTITION
+# The same script and settings as the release; only the RTL differs.
+$(ECO_PORT)/synth/inputs.sha256: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(call synth_settings,afd_port)'; sha256sum tools/synth.tcl constraints/ocv.sdc \
+	  $(wildcard constraints/afd_port.*.sdc) $(ECO_RTL_afd_port) $(SS_LIBERTY) $(MACRO_LIBERTY) $(SYNTH_LEF_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PORT)/synth/afd_port.v: $(ECO_PORT)/synth/inputs.sha256
+	SYNTH_OUT=$(ECO_PORT)/synth SYNTH_RTL="$(ECO_RTL_afd_port)" \
+	SYNTH_LIBERTY="$(SS_LIBERTY) $(MACRO_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF_FILES)" \
+	SYNTH_SDC=constraints/afd_port.func.sdc SYNTH_BLACKBOXES="" SYNTH_RESETS="$(SYNTH_RESETS_afd_port)" \
+	SYNTH_REBUILD="$(SYNTH_REBUILD)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl afd_port > $(ECO_PORT)/synth/synth.log 2>&1 || { tail -30 $(ECO_PORT)/synth/synth.log; exit 1; }
+
+# THE PATCH
+# The released database's own netlist is compared with the patched RTL's
+# synthesis; the scan outputs differ by construction and are left out.
+ECO_START := $(BUILD)/afd_port/final.odb
+ECO_LIBERTY := $(SS_LIBERTY)
+ECO_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram_256x64.lef
+
+$(ECO_PORT)/start.v: $(ECO_START) flow/common/netlist.tcl
+	$(check_runner)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(ECO_START) NETLIST_OUT=$@ NETLIST_COMPARE_OUT=$(ECO_PORT)/start.compare.v NETLIST_REMOVE_PORTS=scan_out \
+	  $(PNR) flow/common/netlist.tcl > $(ECO_PORT)/start_netlist.log 2>&1 || { tail -n 20 $(ECO_PORT)/start_netlist.log; exit 1; }
+
+$(ECO_PORT)/patch.tcl: $(ECO_PORT)/start.v $(ECO_PORT)/synth/afd_port.v flow/common/eco_patch.py
+	python3 flow/common/eco_patch.py --old $(ECO_PORT)/start.v --new $(ECO_PORT)/synth/afd_port.v \
+	  $(foreach file,$(ECO_LEFS),--lef $(file)) $(foreach file,$(ECO_LIBERTY),--liberty $(file)) \
+	  --ignore-port scan_out --tcl $@ --report $(ECO_PORT)/patch.rpt
+
+# The patched layout, routed and repaired; the ordinary final stage then
+# fills it and writes the database that sign-off reads.
+$(ECO_PORT)/route.inputs: flow/afd_port/eco.tcl flow/common/eco.tcl $(call flow_common,afd_port) $(ECO_START) \
+  $(ECO_PORT)/patch.tcl $(call sdc_inputs,afd_port) $(PNR_PROCS) FORCE
+	$(update_inputs)
+
+$(ECO_PORT)/route.odb: $(ECO_PORT)/route.inputs
+	$(check_runner)
+	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PORT)/patch.tcl BUILD_DIR=$(ECO_PORT) NETLIST=$(ECO_PORT)/synth/afd_port.v \
+	  SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS)" $(PNR) flow/afd_port/eco.tcl > $(ECO_PORT)/eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_PORT)/eco.log; exit 1; }
+
+# THE TREE
+# Released files that the tree's own make must take as built are named to
+# it as old files (make -o), so that it never rebuilds them.
+ECO_TOP_KEPT := final.def final.odb route.odb
+ECO_FAIR_KEPT := final.def final.odb final.gds
+$(ECO_TREE)/linked: $(BUILD)/afd_top/final.odb $(BUILD)/afd_fair/final.odb
+	@mkdir -p $(ECO_TREE)/afd_top
+	ln -sfn ../../afd_fair $(ECO_TREE)/afd_fair
+	cd $(ECO_TREE)/afd_top && for file in ../../../afd_top/*; do \
+	  case $$(basename $$file) in final.gds|*.png|*.log) ;; *) ln -sfn $$file . ;; esac; done
+	touch $@
+
+ECO_TREE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) RTL_afd_port="$(ECO_RTL_afd_port)" \
+  RTL_afd_top="$(ECO_RTL_afd_top)" -o $(ECO_PORT)/route.odb \
+  $(foreach file,$(ECO_TOP_KEPT),-o $(ECO_TREE)/afd_top/$(file)) $(foreach file,$(ECO_FAIR_KEPT),-o $(ECO_TREE)/afd_fair/$(file))
+
+# The patched partition to GDS and views, the top's GDS with it, and the
+# hand-off built again.
+.PHONY: eco eco-tree
+eco: $(ECO_PORT)/route.odb $(ECO_TREE)/linked
+	$(ECO_TREE_MAKE) final-afd_port views-afd_port gds-afd_port gds-afd_top export views
+	$(MAKE) --no-print-directory eco-abstract-check eco-except-check
+
+# The frozen table's except list is committed; a patch that removes or adds
+# other cells stops here until the list is written again.
+ECO_EXCEPT := signoff/afd_port_eco.frozen.toml
+$(ECO_PORT)/frozen.toml: $(ECO_PORT)/route.odb flow/common/eco_except.py
+	python3 flow/common/eco_except.py --cells $(ECO_PORT)/eco_cells.txt --out $@
+
+.PHONY: eco-except-check
+eco-except-check: $(ECO_PORT)/frozen.toml
+	@cmp -s $< $(ECO_EXCEPT) || { echo "the patch's cells differ from $(ECO_EXCEPT): write it again from $<"; \
+	  diff $(ECO_EXCEPT) $< | head -n 20; exit 1; }
+	@echo "the patch's cells match $(ECO_EXCEPT)"
+
+# The patched partition's abstract may differ from the released one where
+# the router moved wires. The released top's routing is checked against it.
+ECO_CHECK_LEFS = $(ECO_PORT)/views/afd_port.lef $(BUILD)/afd_fair/views/afd_fair.lef
+.PHONY: eco-abstract-check
+eco-abstract-check: $(ECO_TREE)/afd_top/abstract_check.rpt
+$(ECO_TREE)/afd_top/abstract_check.rpt: $(BUILD)/afd_top/final.def $(ECO_CHECK_LEFS) flow/afd_top/eco_check.tcl
+	$(check_runner)
+	CHECK_LEFS="$(ECO_CHECK_LEFS)" CHECK_DEF=$(BUILD)/afd_top/final.def CHECK_REPORT=$@.new \
+	  $(PNR) flow/afd_top/eco_check.tcl > $(ECO_TREE)/afd_top/abstract_check.log 2>&1 || \
+	  { tail -n 20 $(ECO_TREE)/afd_top/abstract_check.log; exit 1; }
+	mv $@.new $@
+
+# The check must fail on an abstract whose M5 obstruction covers the whole
+# partition, pins' edge strip included.
+ECO_CASES := $(ECO_DIR)/cases
+.PHONY: eco-abstract-cases
+eco-abstract-cases: $(ECO_PORT)/views/afd_port.lef $(BUILD)/afd_top/final.def
+	$(check_runner)
+	@mkdir -p $(ECO_CASES)
+	awk '{ print } /^  OBS$$/ && !done { print "    LAYER M5 ;"; print "     RECT  0 0 123.984 82.656 ;"; done = 1 }' \
+	  $(ECO_PORT)/views/afd_port.lef > $(ECO_CASES)/afd_port.lef
+	@if CHECK_LEFS="$(ECO_CASES)/afd_port.lef $(BUILD)/afd_fair/views/afd_fair.lef" CHECK_DEF=$(BUILD)/afd_top/final.def \
+	    CHECK_REPORT=$(ECO_CASES)/covered.rpt $(PNR) flow/afd_top/eco_check.tcl > $(ECO_CASES)/covered.log 2>&1; then \
+	  echo "the abstract check passed an obstruction over the whole partition"; exit 1; \
+	fi; \
+	grep -m1 'markers between' $(ECO_CASES)/covered.log || { echo "the abstract check failed for another reason"; exit 1; }
+
+# Any other target of the tree, such as an own check: make eco-tree TREE_GOALS="scan-shift flat-timing"
+eco-tree: $(ECO_TREE)/linked
+	$(ECO_TREE_MAKE) $(TREE_GOALS)
