@@ -27,6 +27,7 @@ check-targets-afd_port check-targets-afd_fair: check-targets-%:
 # Insertion delay and skew are measured flat, with every partition copy under
 # the top, so they belong to the top's target check.
 check-targets-afd_top: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	$(CHECK_PYTHON) scripts/check_targets.py afd_top --def $(call check_def,afd_top) --build $(BUILD) || status=1; \
 	PORT_NETLIST=$(call check_netlist,afd_port) FAIR_NETLIST=$(call check_netlist,afd_fair) \
