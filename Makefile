@@ -70,11 +70,11 @@ OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,
 OWN_LOG = $(BUILD)/checks/own_checks.log
 
 # The top's synthesis reads the partitions' slow views once they exist, so the partitions are built by a make of
-# their own first. Otherwise the top would be synthesized without them here and again by the next make.
+# their own first. Otherwise the top would be synthesized without them here and again by the next make. The ECO
+# builds release 1.0's top as its start; release 1.0's own hand-off is not built here (make views).
 .PHONY: signoff
 signoff:
 	$(MAKE) pnr-afd_port pnr-afd_fair
-	$(MAKE) gds-afd_top export views
 	$(MAKE) eco
 	@mkdir -p $(dir $(OWN_LOG))
 	@status=0; \
