@@ -8,8 +8,11 @@ behaviour are specified in the interface document. These notes give what
 the chip needs around the block: the clock latency to match, the port
 budgets, where the pins are, the power grid and the scan chains.
 
-Every figure here comes from run 022, which rebuilt every level from a
-clean checkout. The top's clock tree was then built again, with register
+The figures are those of release 1.1 (run 024). Its top is release 1.0's
+layout, from run 022, which rebuilt every level from a clean checkout, and
+its ``afd_port`` is release 1.0's with the functional patch of section
+"Changes in release 1.1". Where the patch moved a figure of the partition,
+the figure here is run 024's. The top's clock tree was then built again, with register
 clusters of at most 40 um, and routed anew from the same placement. The
 layout, the hand-off views, the sign-off runs and the project's own checks
 of the top are those of that final top. Figures that rest on the timing of
@@ -89,32 +92,32 @@ at its ``clk`` pin.
      - Internal FF
    * - ``u_port0``
      - 235.1
-     - 186.1
+     - 187.1
      - 174.2
-     - 138.8
+     - 139.5
      - 139.7
-     - 112.6
+     - 113.2
    * - ``u_port1``
      - 260.9
-     - 186.1
+     - 187.1
      - 191.0
-     - 138.8
+     - 139.5
      - 151.5
-     - 112.7
+     - 113.2
    * - ``u_port2``
      - 243.3
-     - 186.1
+     - 187.0
      - 177.7
-     - 138.8
+     - 139.5
      - 140.5
-     - 112.6
+     - 113.1
    * - ``u_port3``
      - 269.0
-     - 186.1
+     - 187.1
      - 194.2
-     - 138.8
+     - 139.5
      - 152.0
-     - 112.6
+     - 113.1
    * - ``u_fair``
      - 248.6
      - 163.5
@@ -124,7 +127,7 @@ at its ``clk`` pin.
      - 98.0
 
 Over all registers of the block, partitions included, the arrivals at SS
-lie between 409.5 and 476.2 ps. The copies in the east column (``u_port1``
+lie between 409.5 and 477.8 ps. The copies in the east column (``u_port1``
 and ``u_port3``) are reached 26 ps later than those in the west column.
 The figures are from one flat timing session per corner, every copy with
 its own parasitics. The SDC files of the hand-off name, for each
@@ -220,15 +223,15 @@ partition pin within its budget at SS and FF on the top's routed layout.
      - TT
      - FF
    * - ``afd_port``
-     - 193.2
-     - 143.3
-     - 115.9
+     - 194.1
+     - 144.0
+     - 116.5
    * - ``afd_fair``
      - 171.0
      - 126.0
      - 101.3
 
-In shift mode the reference of ``afd_port`` lies 1.1 to 1.4 ps later, and
+In shift mode the reference of ``afd_port`` lies 1.6 to 1.8 ps later, and
 that of ``afd_fair`` does not move. These figures lie 3 to 8 ps above the
 internal latencies measured in place, where the top's own clock buffer
 drives the pin.
@@ -370,7 +373,7 @@ The block has 16 scan chains. Chains 0 to 14 are on ``clk``, chain 15 on
 ``mgmt_clk``, so no chain crosses a clock domain. ``scan_en`` high selects
 shift, and both clocks then run at 100 MHz. Each chain shifts from
 ``scan_in[n]`` to ``scan_out[n]`` on the south edge. The partitions' own
-chains (four in each ``afd_port`` of 776, 776, 776 and 773 flops, four
+chains (four in each ``afd_port`` of 776, 776, 776 and 797 flops, four
 in ``afd_fair`` of 898, 898, 898 and 895) are stitched into them as
 segments.
 
@@ -394,7 +397,7 @@ segments.
      - ``u_port2`` 1, 2
    * - 2
      - ``clk``
-     - 881
+     - 905
      - yes
      - ``u_port2`` 3
    * - 3
@@ -404,7 +407,7 @@ segments.
      - ``u_port3`` 0, 1
    * - 4
      - ``clk``
-     - 1,550
+     - 1,574
      - no
      - ``u_port3`` 2, 3
    * - 5
@@ -444,7 +447,7 @@ segments.
      - ``u_port0`` 2
    * - 12
      - ``clk``
-     - 1,552
+     - 1,576
      - no
      - ``u_port0`` 3, ``u_port1`` 0
    * - 13
@@ -454,7 +457,7 @@ segments.
      - ``u_port1`` 1
    * - 14
      - ``clk``
-     - 1,551
+     - 1,575
      - yes
      - ``u_port1`` 2, 3
    * - 15
@@ -466,7 +469,7 @@ segments.
 An inverting chain delivers the complement of the bits shifted in, so the
 test patterns must account for it. The longest chain, 1,797 flops, takes
 18.0 us to load at 100 MHz. The lengths and polarities are those that the
-scan shift simulation traced on the routed netlists of run 022, where every
+scan shift simulation traced on the routed netlists of run 024, where every
 chain shifted its pattern through.
 
 Resets
@@ -536,3 +539,41 @@ their shift timing inside the partition is not shown by these files.
 The Liberty views of the partitions are written from their constraints
 without a driving cell, one corner a session. The block itself has no LEF
 abstract or Liberty view of its own in this hand-off.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes ``afd_port`` only, by a functional ECO of release
+1.0's routed layout (interface document, section "Epoch rule": the
+scrubbers claim a write cycle after 63 busy cycles). For a chip that has
+already placed release 1.0:
+
+- ``afd_top``'s own database is release 1.0's: netlist, placement, clock
+  tree, pins and outline are unchanged, and so are ``afd_fair``, the top's
+  budgets, SDC files and pin table.
+- ``afd_port``'s budgets keep their values. Their reference, the mean
+  register latency of the partition, is 0.6 to 0.9 ps later (section
+  "Partition budgets"), so its SDC files name another reference register,
+  and the internal latency of each copy is up to 1.0 ps longer at SS
+  (section "Clock latency").
+- ``afd_port`` keeps its outline, its 307 pins with their shapes and order,
+  and every released cell in its place. The patch removed 518 cells and
+  added 1,297, 24 of them flops (the scrubbers' wait counts) on the
+  existing clock leaves; no released cell was moved or resized.
+- The LEF abstract of ``afd_port`` changed in its obstructions only: the
+  interior of M2 to M6 and the implant layers follow the new cells and
+  wires. Within 1 um of the edges, where the top lands on the pins, M5 lost
+  8 exact shapes and one M5 shape near the south edge grew by 0.048 um, V4
+  lost 4 cuts, and the merged M4 obstructions along the edges were redrawn.
+  The top's routing was checked against the new abstract with the router's
+  rule check and gives no marker.
+- The Liberty views of ``afd_port`` at SS, TT and FF were written again.
+  Arcs moved by at most 9 ps: at SS ``scan_out[3]``'s clock-to-output is
+  8.5 ps shorter and ``in_epoch`` needs up to 6 ps less setup; at FF the
+  ``in_epoch`` hold requirement grew by up to 2.5 ps.
+- The GDS, routed netlist and SPEF of ``afd_port`` and the assembled GDS
+  of ``afd_top`` are new.
+- Each new flop sits in the scan chain just ahead of the first pointer
+  flop of its way's scrubber. All 24 fall in the partition's chain 3, which
+  grows from 773 to 797 flops and keeps its polarity, so the top's chains
+  2, 4, 12 and 14 grow by 24 each (section "Scan").

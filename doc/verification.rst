@@ -375,8 +375,8 @@ request, the scrubber pointers, ``FAIR_SHARE`` and ``STATUS``.
      - 16,934
      - 0.16
 
-The runs take under a second together in Verilator. The sign-off run of
-the partition (run 021) gives coverage of 98.5 % of lines and 97.0 % of
+The runs take 1.8 s together in Verilator. Release 1.1's sign-off run of
+the partition (run 024) gives coverage of 98.6 % of lines and 97.1 % of
 branches. Of the four points left, one is the queue-error count, which 16
 queues cannot reach, one is a ``default`` arm of the scrubber's phase, and
 two are the conflict arm named under "Known weaknesses".
@@ -413,6 +413,32 @@ because nothing they change reaches a pin:
 These were seen active in a probed copy of the RTL and are reasoned, not
 proved, to be invisible at the pins.
 
+Release 1.1's top sign-off draws the same 30 mutants, and its
+control draw falls on two lines of the claim. It catches 27 of 30 and
+18 of 20, with the three survivors above and two in the scrubber:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Check
+   * - ``afd_port_scrub.sv``: ``turn`` stuck at 1 in the write phase of
+       ``u_port3`` way 0
+     - the scrubber then leaves its write phase in a busy cycle. The
+       top-level bench keeps every way's busy stretch under 63 cycles and
+       tracks only way p of port p exactly, so no top run shows it. The
+       partition bench catches the same fault in way 0: ``wrap`` and
+       ``scrub`` read ``SCRUB_POSITION`` one set ahead of the model
+   * - ``afd_port_scrub.sv``: bit 3 of the wait count's increment inverted
+       in ``u_port1`` way 3
+     - the count then runs past 8 at once, so the claim comes early. No top
+       run waits that long; the partition bench's ``scrub`` catches the
+       fault in way 3 (``SCRUB_POSITION`` one ahead)
+
+Both were run by hand against the partition bench on a copy of release
+1.1's RTL with the fault made in that way only (run 024).
+
 The port partition's sign-off draws its own 30 and 20 mutants from the
 modules of ``afd_port``, and since run 021 it runs the partition's own bench
 (section "Port partition bench"). The top-level bench, with the partition
@@ -420,7 +446,11 @@ where it stands, caught 24 of 30 and 20 of 20 there. The partition bench
 catches 27 of 30 and 20 of 20 (bars 26 and 14). Its one-cycle resets catch
 a lost reset of ``s3_valid``, its epoch wrap catches a scrubber that skips
 the idle port's last set, and its exact ``SCRUB_POSITION`` checks catch a
-wrong set compare in the scrubber's hold. Three survive:
+wrong set compare in the scrubber's hold. Release 1.1's partition draw
+catches 27 of 30 and 20 of 20 as well: its first draw left a lost block of
+the in-flight word (``flight_blocks`` stuck at 0) alive, and ``forward``
+now sends a stale insert followed two or three cycles later by another
+descriptor of that set in every way. Three survive, in both releases:
 
 .. list-table::
    :header-rows: 1
