@@ -29,6 +29,21 @@ afd_port,setup_slack_ns,0.009463
 afd_port,synth_cells,13910
 afd_port,timed_endpoints,13206
 afd_port,wire_length_um,90959.3
+afd_port_eco,bench_cycles,10628
+afd_port_eco,bench_latency_cycles,14
+afd_port_eco,bench_verdicts_per_kcycle,500
+afd_port_eco,cell_area_um2,2635.87
+afd_port_eco,core_area_um2,9801.96
+afd_port_eco,die_area_um2,10248
+afd_port_eco,excepted_endpoints,0
+afd_port_eco,exceptions,2
+afd_port_eco,hold_slack_ns,0.011868
+afd_port_eco,period_ns,0.84
+afd_port_eco,power_mw,36.6514
+afd_port_eco,setup_slack_ns,0.009565
+afd_port_eco,synth_cells,14201
+afd_port_eco,timed_endpoints,13302
+afd_port_eco,wire_length_um,100785
 afd_top,bench_cycles,14814
 afd_top,bench_latency_cycles,18
 afd_top,bench_verdicts_per_kcycle,2000
