@@ -84,11 +84,15 @@ $(ECO_PORT)/route.odb: $(ECO_PORT)/route.inputs
 # it as old files (make -o), so that it never rebuilds them.
 ECO_TOP_KEPT := final.def final.odb route.odb
 ECO_FAIR_KEPT := final.def final.odb final.gds
+# The top's final DEF is copied, not linked: it is release 1.1's top layout,
+# which the frozen check holds to release 1.0's as a file of its own.
 $(ECO_TREE)/linked: $(BUILD)/afd_top/final.odb $(BUILD)/afd_fair/final.odb
 	@mkdir -p $(ECO_TREE)/afd_top
 	ln -sfn ../../afd_fair $(ECO_TREE)/afd_fair
 	cd $(ECO_TREE)/afd_top && for file in ../../../afd_top/*; do \
-	  case $$(basename $$file) in final.gds|*.png|*.log) ;; *) ln -sfn $$file . ;; esac; done
+	  case $$(basename $$file) in final.gds|final.def|*.png|*.log) ;; *) ln -sfn $$file . ;; esac; done
+	rm -f $(ECO_TREE)/afd_top/final.def
+	cp -p $(BUILD)/afd_top/final.def $(ECO_TREE)/afd_top/final.def
 	touch $@
 
 ECO_TREE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) RTL_afd_port="$(ECO_RTL_afd_port)" \

@@ -3,7 +3,7 @@ design = "build/eco/src/design.json"
 
 [files]
 synth = "build/afd_top/synth/afd_top.v"
-def = "build/afd_top/final.def"
+def = "build/eco/tree/afd_top/final.def"
 gds = "build/eco/tree/afd_top/final.gds"
 
 # RELEASE 1.1
