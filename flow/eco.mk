@@ -104,7 +104,7 @@ ECO_TREE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) RTL_afd_port="$(E
 .PHONY: eco eco-tree
 eco: $(ECO_PORT)/route.odb $(ECO_TREE)/linked
 	$(ECO_TREE_MAKE) final-afd_port views-afd_port gds-afd_port gds-afd_top export views
-	$(MAKE) --no-print-directory eco-abstract-check eco-except-check
+	$(MAKE) --no-print-directory eco-abstract-check eco-except-check eco-top-frozen
 
 # The frozen table's except list is committed; a patch that removes or adds
 # other cells stops here until the list is written again.
@@ -129,6 +129,22 @@ $(ECO_TREE)/afd_top/abstract_check.rpt: $(BUILD)/afd_top/final.def $(ECO_CHECK_L
 	  $(PNR) flow/afd_top/eco_check.tcl > $(ECO_TREE)/afd_top/abstract_check.log 2>&1 || \
 	  { tail -n 20 $(ECO_TREE)/afd_top/abstract_check.log; exit 1; }
 	mv $@.new $@
+
+# The top of release 1.1 is release 1.0's layout. The sign-off command's
+# frozen check refuses a start equal to the final layout, so this holds the
+# tree's top DEF to the released one byte for byte, and must fail on a copy
+# with one coordinate moved.
+.PHONY: eco-top-frozen eco-top-frozen-cases
+eco-top-frozen: $(ECO_TREE)/linked
+	cmp $(BUILD)/afd_top/final.def $(ECO_TREE)/afd_top/final.def
+	@echo "release 1.1's top DEF equals release 1.0's"
+
+eco-top-frozen-cases: $(ECO_TREE)/linked
+	@mkdir -p $(ECO_CASES)
+	sed '0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /' $(ECO_TREE)/afd_top/final.def > $(ECO_CASES)/moved.def
+	@if cmp -s $(BUILD)/afd_top/final.def $(ECO_CASES)/moved.def; then \
+	  echo "the top's frozen check passed a DEF with a moved cell"; exit 1; fi
+	@echo "the top's frozen check fails on a DEF with a moved cell"
 
 # The check must fail on an abstract whose M5 obstruction covers the whole
 # partition, pins' edge strip included.
