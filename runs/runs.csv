@@ -66,3 +66,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2026-12-21,afd_port,signoff,+9.5,0,+11.9,0,0,2556.2,release 1.0 rebuilt from 66d14a1 on a new machine; SIGNOFF PASS; figures of run 022; DRC seeds 1-3 cover 50.4% of tiles
 023,2026-12-21,afd_fair,drc,,,,,0,,DRC seeds 1-4 cover 78.8% of tiles; no marker
 023,2026-12-21,afd_top,drc,,,,,0,,DRC seeds 1-2 cover 28.6% of tiles; no marker
+024,2026-12-21,afd_port_eco,signoff,+9.6,0,+11.9,0,0,2635.9,release 1.1: ECO of 1.0's afd_port (1297 cells added; 518 removed; 0 moved); clean make signoff at e27a32a; SIGNOFF PASS recorded; utilization 55.55% open
+024,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,release 1.1 (1.0's layout); SIGNOFF PASS recorded; mutants 29/30 and 20/20
+024,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,release 1.1 (1.0's top with the patched afd_port); 29 checks pass; frozen stops with a tool error on an unchanged top (pending); IR 1.65%
