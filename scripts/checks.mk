@@ -41,7 +41,7 @@ check-targets-afd_top: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(le
 # netlists written from the placed layouts, until the routed ones are exported
 $(CHECK_DIR)/%/place.v: $(BUILD)/%/place.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* DEF=$< NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || \
+	LEVEL=$* DEF=$< VIEWS_BUILD=$(BUILD) NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || \
 	  { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 # Every check must fail on its bad input.

@@ -8,11 +8,11 @@ LEVELS_STA ?= sta -no_init -exit
 .PHONY: levels-views levels-budgets levels-cases
 
 levels-views: export
-	LEVELS_RESULTS=$(EXPORT) LEVELS_REPORTS=$(LEVELS_DIR)/views $(LEVELS_STA) scripts/levels_views.tcl
+	LEVELS_RESULTS=$(EXPORT) LEVELS_BUILD=$(BUILD) LEVELS_REPORTS=$(LEVELS_DIR)/views $(LEVELS_STA) scripts/levels_views.tcl
 
 levels-budgets: export
 	LEVELS_RESULTS=$(EXPORT) LEVELS_REPORTS=$(LEVELS_DIR)/budgets $(LEVELS_STA) scripts/levels_budgets.tcl
 
 # Each check must fail on its bad input.
 levels-cases: export
-	BUILD=$(BUILD) LEVELS_RESULTS=$(EXPORT) LEVELS_STA='$(LEVELS_STA)' python3 tests/cases/bad_levels.py
+	BUILD=$(BUILD) LEVELS_BUILD=$(BUILD) LEVELS_RESULTS=$(EXPORT) LEVELS_STA='$(LEVELS_STA)' python3 tests/cases/bad_levels.py

@@ -1,8 +1,10 @@
 # SETTINGS
-# Each level's layout/final.v and parasitics/CORNER.spef sit under LEVELS_RESULTS. LEVELS_VIEWS names a
-# folder of LEVEL_CORNER.lib files that replace the partitions' own views.
+# Each level's layout/final.v and parasitics/CORNER.spef sit under LEVELS_RESULTS, and the partitions' own
+# views under LEVELS_BUILD (the build tree that made those layouts). LEVELS_VIEWS names a folder of
+# LEVEL_CORNER.lib files that replace the partitions' own views.
 set results [expr {[info exists ::env(LEVELS_RESULTS)] ? $::env(LEVELS_RESULTS) : "build/export"}]
 set report_root [expr {[info exists ::env(LEVELS_REPORTS)] ? $::env(LEVELS_REPORTS) : "build/levels/views"}]
+set build_root [expr {[info exists ::env(LEVELS_BUILD)] ? $::env(LEVELS_BUILD) : "build"}]
 set corners [expr {[info exists ::env(LEVELS_CORNERS)] ? $::env(LEVELS_CORNERS) : "SS FF"}]
 set partitions {u_port0 afd_port u_port1 afd_port u_port2 afd_port u_port3 afd_port u_fair afd_fair}
 set worst_count 10
@@ -54,7 +56,7 @@ proc view_file {level corner} {
   if {[info exists ::env(LEVELS_VIEWS)]} {
     return $::env(LEVELS_VIEWS)/${level}_$corner.lib
   }
-  return build/$level/views/${level}_$corner.lib
+  return $::build_root/$level/views/${level}_$corner.lib
 }
 
 # COMPARISON

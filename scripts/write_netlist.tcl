@@ -4,7 +4,7 @@ source flow/common/settings.tcl
 # For timing checks on a level that has no final netlist yet.
 set block_lefs {}
 foreach block {afd_port afd_fair} {
-  set lef build/$block/views/$block.lef
+  set lef $::env(VIEWS_BUILD)/$block/views/$block.lef
   if {$::env(LEVEL) eq "afd_top"} {
     lappend block_lefs $lef
   }
