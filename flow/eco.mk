@@ -79,6 +79,47 @@ $(ECO_PORT)/route.odb: $(ECO_PORT)/route.inputs
 	  SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS)" $(PNR) flow/afd_port/eco.tcl > $(ECO_PORT)/eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_PORT)/eco.log; exit 1; }
 
+# ATTEMPTS AT A SMALLER PATCH
+# Release 1.1's patch reuses a released net only where an exact comparison
+# over at most 16 registers agrees. Each attempt below patches and routes the
+# released database in a folder of its own, and none of them is release 1.1:
+# cut reuses released nets proved equal over cut points, and the others take
+# from that only nets whose released slack at the slow corner is at least 50,
+# 100 or 200 ps. make eco-attempts tabulates their timing and cell area
+# (run 025).
+$(ECO_PORT)/start.slack: $(ECO_START) flow/common/eco_slack.tcl
+	$(check_runner)
+	@mkdir -p $(@D)
+	ECO_START=$(ECO_START) SLACK_OUT=$@ SDC=$(SDC_afd_port) $(PNR) flow/common/eco_slack.tcl > $(ECO_PORT)/start_slack.log 2>&1 || \
+	  { tail -n 20 $(ECO_PORT)/start_slack.log; exit 1; }
+
+ECO_ATTEMPT_NAMES := cut cut_slack50 cut_slack100 cut_slack200
+ECO_ATTEMPT_cut := --cut-points
+ECO_ATTEMPT_cut_slack50 := --cut-points --slack $(ECO_PORT)/start.slack --reuse-slack 50
+ECO_ATTEMPT_cut_slack100 := --cut-points --slack $(ECO_PORT)/start.slack --reuse-slack 100
+ECO_ATTEMPT_cut_slack200 := --cut-points --slack $(ECO_PORT)/start.slack --reuse-slack 200
+
+define eco_attempt
+$(ECO_DIR)/attempts/$(1)/route.odb: $(ECO_PORT)/start.v $(ECO_PORT)/synth/afd_port.v $(ECO_PORT)/start.slack \
+  flow/common/eco_patch.py flow/afd_port/eco.tcl flow/common/eco.tcl $(ECO_START)
+	$$(check_runner)
+	@mkdir -p $$(@D)
+	python3 flow/common/eco_patch.py --old $(ECO_PORT)/start.v --new $(ECO_PORT)/synth/afd_port.v \
+	  $$(foreach file,$$(ECO_LEFS),--lef $$(file)) $$(foreach file,$$(ECO_LIBERTY),--liberty $$(file)) \
+	  --ignore-port scan_out $(ECO_ATTEMPT_$(1)) --tcl $$(@D)/patch.tcl --report $$(@D)/patch.rpt > $$(@D)/patch.log
+	ECO_START=$(ECO_START) ECO_PATCH=$$(@D)/patch.tcl BUILD_DIR=$$(@D) NETLIST=$(ECO_PORT)/synth/afd_port.v \
+	  SDC=$$(SDC_afd_port) PNR_PROCS="$$(PNR_PROCS)" $$(PNR) flow/afd_port/eco.tcl > $$(@D)/eco.log 2>&1 || \
+	  { tail -n 30 $$(@D)/eco.log; exit 1; }
+endef
+$(foreach attempt,$(ECO_ATTEMPT_NAMES),$(eval $(call eco_attempt,$(attempt))))
+
+.PHONY: eco-attempts
+eco-attempts: $(foreach attempt,$(ECO_ATTEMPT_NAMES),$(ECO_DIR)/attempts/$(attempt)/route.odb)
+	@for attempt in $(ECO_ATTEMPT_NAMES); do \
+	  printf '%-14s %s\n' $$attempt "$$(grep -E '^(Timing route|Cells route: [0-9])' $(ECO_DIR)/attempts/$$attempt/eco.log | tr '\n' ' ')"; \
+	  grep -E '^(cells copied|inverters|released nets|nets proved|proved released)' $(ECO_DIR)/attempts/$$attempt/patch.rpt | sed 's/^/               /'; \
+	done
+
 # THE TREE
 # Released files that the tree's own make must take as built are named to
 # it as old files (make -o), so that it never rebuilds them.

@@ -51,9 +51,12 @@ check-cases:
 # DRC COVERAGE
 # On a die of more than 36 windows the sign-off command's deck checks a sample, and each seed draws another.
 # make drc-seeds LEVEL=afd_top SEEDS="1 2 3" runs the command's drc once for each seed, each into a folder of
-# its own, skips a seed whose report is already there, and tabulates the windows seen so far.
+# its own, skips a seed whose report is already there, and tabulates the windows seen so far. LEVEL names the
+# sign-off configuration; DRC_DEF is the layout that it checks, for release 1.1's afd_port_eco
+# build/eco/tree/afd_port/final.def.
 DRC_DIR := $(BUILD)/drc
 SEEDS ?= 1
+DRC_DEF ?= $(BUILD)/$(LEVEL)/final.def
 .PHONY: drc-seeds
 drc-seeds:
 	@test -n "$(LEVEL)" || { echo "drc-seeds needs LEVEL"; exit 1; }
@@ -64,6 +67,6 @@ drc-seeds:
 	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_DIR)/$(LEVEL)/seed$$seed \
 	      > $(DRC_DIR)/$(LEVEL)/seed$$seed.log 2>&1 || status=1; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_coverage.py --def $(BUILD)/$(LEVEL)/final.def \
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(DRC_DEF) \
 	  $$(ls -d $(DRC_DIR)/$(LEVEL)/seed* | grep -v '\.log$$' | sort -V) || status=1; \
 	exit $$status

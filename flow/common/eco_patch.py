@@ -270,6 +270,159 @@ class Exact:
         return new_table == ((~old_table & width) if complement else old_table)
 
 
+class CutMatch:
+    """Proves new nets equal to released ones from the bottom up. A net whose
+    inputs already have proved twins is compared over those twins (cut
+    points) instead of over registers, so that a wide compare, whose leaves
+    are far too many to try, matches gate by gate wherever the two syntheses
+    built it alike. Each step tries every value of at most LIMIT cut points,
+    so each match is exact, and the cut points are themselves proved."""
+
+    LIMIT = 16
+    NODES = 4000
+
+    def __init__(self, old, new, outputs, functions, signatures, reusable, tainted, exact, source):
+        self.old, self.new = old, new
+        self.outputs = outputs
+        self.functions = functions
+        self.signatures = signatures
+        self.reusable = reusable
+        self.tainted = tainted
+        self.exact = exact
+        self.source = source
+        self.matches = {}
+        self.supports = {}
+        self.proved = 0
+
+    def inputs(self, netlist, net):
+        cell, pin = netlist.driver[net]
+        master, connections = netlist.cells[cell]
+        return master, pin, {p: n for p, n in connections.items() if base_pin(p) not in self.outputs.get(master, ())}
+
+    def old_key(self, net):
+        leaf = leaf_key(self.old, net)
+        return leaf if leaf is not None else f'net {net}'
+
+    def cut(self, net):
+        """The cut point that stands for a new net, as (key, complement), or None."""
+        leaf = leaf_key(self.new, net)
+        if leaf is not None:
+            return leaf, False
+        found = self.matches.get(net)
+        if found is None:
+            return None
+        return self.old_key(found[0]), found[1]
+
+    def support(self, net):
+        """Cut points of a new net's cone below it, or None when more than LIMIT."""
+        found = set()
+        for n in self.inputs(self.new, net)[2].values():
+            point = self.cut(n)
+            if point is not None:
+                found.add(point[0])
+            elif self.supports.get(n) is None:
+                return None
+            else:
+                found |= self.supports[n]
+            if len(found) > self.LIMIT:
+                return None
+        return frozenset(found)
+
+    def new_table(self, net, values):
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            point = self.cut(current) if current != net else None
+            if point is not None:
+                memo[current] = values[point[0]] ^ (self.width if point[1] else 0)
+                stack.pop()
+                continue
+            master, pin, inputs = self.inputs(self.new, current)
+            missing = [n for n in inputs.values() if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = self.functions[(master, pin)]({p: memo[n] for p, n in inputs.items()}) & self.width
+            stack.pop()
+        return memo[net]
+
+    def old_table(self, net, values):
+        memo = {}
+        stack = [net]
+        visited = 0
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = self.old_key(current)
+            if key in values:
+                memo[current] = values[key]
+                stack.pop()
+                continue
+            if leaf_key(self.old, current) is not None:
+                return None
+            visited += 1
+            if visited > self.NODES:
+                return None
+            master, pin, inputs = self.inputs(self.old, current)
+            missing = [n for n in inputs.values() if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = self.functions[(master, pin)]({p: memo[n] for p, n in inputs.items()}) & self.width
+            stack.pop()
+        return memo[net]
+
+    def compare(self, net, signature):
+        """A released net equal to the new one, or its complement, as (net, complement), or None."""
+        leaves = self.supports[net]
+        for complement in (False, True):
+            wanted = (~signature & MASK) if complement else signature
+            candidates = self.reusable.get(wanted, [])[:4]
+            if not candidates:
+                continue
+            if leaves is not None:
+                order = sorted(leaves)
+                self.width = (1 << (1 << len(order))) - 1
+                values = {key: variable(index, len(order)) for index, key in enumerate(order)}
+                table = self.new_table(net, values)
+                for candidate in candidates:
+                    other = self.old_table(candidate, values)
+                    if other is not None and other == ((~table & self.width) if complement else table):
+                        self.proved += 1
+                        return self.source(candidate), complement
+            for candidate in candidates:
+                if self.exact.equal(net, candidate, complement):
+                    return self.source(candidate), complement
+        return None
+
+    def match(self, net):
+        """Matches every net of the cone below net first, then net itself."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.matches or leaf_key(self.new, current) is not None:
+                stack.pop()
+                continue
+            inputs = self.inputs(self.new, current)[2].values()
+            missing = [n for n in inputs if n not in self.matches and leaf_key(self.new, n) is None]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = self.support(current)
+            found = None
+            if not self.tainted.of(current):
+                found = self.compare(current, self.signatures.of(current))
+            self.matches[current] = found
+            stack.pop()
+        return self.matches.get(net)
+
+
 def leaf_key(netlist, net):
     if net in netlist.inputs:
         return f'port {net}'
@@ -368,11 +521,18 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--ignore-port', action='append', default=[],
                         help='an output port that the layout drives differently, such as a scan output')
+    parser.add_argument('--cut-points', action='store_true',
+                        help='prove released nets equal over cut points (CutMatch), not only over registers')
+    parser.add_argument('--slack',
+                        help="the released layout's setup slack by net, from flow/common/eco_slack.tcl")
+    parser.add_argument('--reuse-slack', type=float, default=0.0,
+                        help='with --slack, the least released slack (ps) at which a released net takes new loads')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
 
     outputs = read_lef_outputs(args.lef)
+    slack = read_slack(args.slack) if args.slack else None
     old, new = Netlist(args.old, outputs), Netlist(args.new, outputs)
     masters = {master for netlist in (old, new) for master, _ in netlist.cells.values()}
     functions = read_liberty_functions(args.liberty, masters)
@@ -393,7 +553,7 @@ def main():
     def twin(net, signature, complement):
         for candidate in reusable.get(signature, [])[:4]:
             if exact.equal(net, candidate, complement):
-                return source(candidate)
+                return source(candidate), complement
         return None
 
     # A released net may sit behind buffers that repair added for other
@@ -410,6 +570,7 @@ def main():
     added_registers = sorted(name for name, (master, _) in new.cells.items()
                              if is_leaf_master(master) and not master.startswith('TIE') and name not in old.cells)
     tainted = Taint(new, outputs, set(added_registers))
+    cuts = CutMatch(old, new, outputs, functions, new_sig, reusable, tainted, exact, source)
 
     # An endpoint changes when its logic differs on the patterns, or when its
     # cone reads a new register at all: a difference that needs a rare
@@ -435,6 +596,7 @@ def main():
     # Cells of the new netlist that the changed endpoints need and the
     # released layout lacks.
     copied = {}
+    tight = set()
     reference = {}
     order = []
     inverters = []
@@ -454,15 +616,28 @@ def main():
         # layout, however alike the patterns make it look: it is copied.
         signature = new_sig.of(net)
         fresh = tainted.of(net)
-        match = None if fresh else twin(net, signature, False)
-        if match is not None:
-            reference[net] = ('net', match)
+        if args.cut_points:
+            match = cuts.match(net)
+        else:
+            match = None if fresh else twin(net, signature, False)
+        # A released net takes new loads only where its slack leaves room
+        # for them: its own path keeps its released cells, which the repair
+        # holds, and the new logic behind it starts as late as it does.
+        if match is not None and slack is not None and slack.get(match[0], float('-inf')) < args.reuse_slack:
+            tight.add(match[0])
+            match = None
+        if match is not None and not match[1]:
+            reference[net] = ('net', match[0])
             return reference[net]
         reference[net] = ('new', f'eco_net_{len(reference)}')
         # The complement of a released net costs one inverter.
-        match = None if fresh else twin(net, ~signature & MASK, True)
+        if not args.cut_points and not fresh:
+            match = twin(net, ~signature & MASK, True)
+            if match is not None and slack is not None and slack.get(match[0], float('-inf')) < args.reuse_slack:
+                tight.add(match[0])
+                match = None
         if match is not None:
-            inverters.append((reference[net][1], match))
+            inverters.append((reference[net][1], match[0]))
             return reference[net]
         stack = [cell]
         while stack:
@@ -490,6 +665,8 @@ def main():
         ref = reference[net] if net in reference else resolve(net)
         return '{' + ' '.join(ref) + '}'
 
+    inverted = {output for output, _ in inverters}
+    spares = []
     lines = ['# Generated by flow/common/eco_patch.py from the two synthesized netlists; not edited by hand.']
     for name in added_registers:
         master, connections = new.cells[name]
@@ -503,9 +680,17 @@ def main():
         for pin, net in sorted(connections.items()):
             if base_pin(pin) in outputs.get(master, ()):
                 ref = reference.get(net)
-                if ref is None or ref[0] != 'new':
+                if ref is None:
                     # An output that no changed cone reads still needs a net.
                     reference[net] = ('new', f'eco_net_{len(reference)}')
+                elif ref[0] != 'new' or ref[1] in inverted:
+                    # The other output of a copied cell, where that output
+                    # is a released net or the complement of one: the
+                    # copy's output gets a net of its own, left unread.
+                    spare = f'eco_spare_{len(spares)}'
+                    spares.append(spare)
+                    pins.append(f'{pin} {{new {spare}}}')
+                    continue
                 pins.append(f'{pin} {tcl_ref(net)}')
             else:
                 pins.append(f'{pin} {tcl_ref(net)}')
@@ -534,7 +719,27 @@ def main():
         report.write(f'inverters of released nets: {len(inverters)}\n')
         reused = sum(1 for ref in reference.values() if ref[0] == 'net')
         report.write(f'released nets reused: {reused}\n')
+        if args.cut_points:
+            report.write(f'nets proved over cut points: {cuts.proved}\n')
+        if slack is not None:
+            report.write(f'proved released nets not reused for want of slack (under {args.reuse_slack:g} ps): '
+                         f'{len(tight)}\n')
     print(open(args.report).read(), end='')
+
+
+def read_slack(path):
+    """Slack in ps by net name; INF for a net that no timed path passes."""
+    slack = {}
+    for line in open(path):
+        if line.startswith('#'):
+            continue
+        fields = line.rstrip('\n').split('\t')
+        if len(fields) != 2:
+            sys.exit(f'eco_patch: unparsed line in {path}: {line.rstrip()}')
+        slack[fields[0].replace('\\[', '[').replace('\\]', ']')] = float('inf') if fields[1] == 'INF' else float(fields[1])
+    if not slack:
+        sys.exit(f'eco_patch: no slack read from {path}')
+    return slack
 
 
 def clock_sibling(new, old, name):
