@@ -53,7 +53,8 @@ check-cases:
 # make drc-seeds LEVEL=afd_top SEEDS="1 2 3" runs the command's drc once for each seed, each into a folder of
 # its own, skips a seed whose report is already there, and tabulates the windows seen so far. LEVEL names the
 # sign-off configuration; DRC_DEF is the layout that it checks, for release 1.1's afd_port_eco
-# build/eco/tree/afd_port/final.def.
+# build/eco/tree/afd_port/final.def, and DRC_CELLS may name a patch's cell list (build/eco/tree/afd_port/eco_cells.txt)
+# to count its added cells in the tiles seen.
 DRC_DIR := $(BUILD)/drc
 SEEDS ?= 1
 DRC_DEF ?= $(BUILD)/$(LEVEL)/final.def
@@ -67,6 +68,6 @@ drc-seeds:
 	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_DIR)/$(LEVEL)/seed$$seed \
 	      > $(DRC_DIR)/$(LEVEL)/seed$$seed.log 2>&1 || status=1; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_coverage.py --def $(DRC_DEF) \
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS)) \
 	  $$(ls -d $(DRC_DIR)/$(LEVEL)/seed* | grep -v '\.log$$' | sort -V) || status=1; \
 	exit $$status

@@ -82,10 +82,43 @@ def die_size(def_file):
     return (die[2] - die[0]) / units, (die[3] - die[1]) / units
 
 
+def cell_tiles(def_file, cells_file, tile_width, tile_height):
+    """The tile of each cell that a patch added, by its origin in the DEF.
+
+    cells_file lists a patch's cells as 'added NAME MASTER' and 'removed
+    NAME' (which have no place any more); every added cell must stand in the
+    DEF."""
+    added = set()
+    with open(cells_file) as source:
+        for line in source:
+            words = line.split()
+            if not ((words[:1] == ['added'] and len(words) == 3) or (words[:1] == ['removed'] and len(words) in (2, 3))):
+                sys.exit(f'drc_coverage: unparsed line in {cells_file}: {line.rstrip()}')
+            if words[0] == 'added':
+                added.add(words[1])
+    if not added:
+        sys.exit(f'drc_coverage: no added cell in {cells_file}')
+    units = None
+    tiles = {}
+    with open(def_file) as source:
+        for line in source:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                units = int(line.split()[3])
+            match = re.match(r'\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+            if match and match.group(1) in added:
+                x, y = int(match.group(2)) / units, int(match.group(3)) / units
+                tiles[match.group(1)] = (int(x // tile_width), int(y // tile_height))
+    missing = sorted(added - set(tiles))
+    if missing:
+        sys.exit(f'drc_coverage: {len(missing)} added cells are not placed in {def_file}, {missing[0]} first')
+    return tiles
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True, help='the layout whose die the runs checked')
     parser.add_argument('runs', nargs='+', help='--out folders of drc runs, each named after its seed')
+    parser.add_argument('--cells', help="a patch's list of added and removed cells: counts the added ones in seen tiles")
     args = parser.parse_args()
     args.width, args.height = die_size(args.def_file)
 
@@ -108,6 +141,12 @@ def main():
     for column, row in missing:
         print(f'not seen: x {column * tile_width:.1f} to {(column + 1) * tile_width:.1f} um, '
               f'y {row * tile_height:.1f} to {(row + 1) * tile_height:.1f} um')
+    if args.cells:
+        tiles = cell_tiles(args.def_file, args.cells, tile_width, tile_height)
+        patched = set(tiles.values())
+        checked = sum(1 for tile in tiles.values() if tile in seen)
+        print(f'patch: {len(tiles)} added cells in {len(patched)} tiles; {len(patched & seen)} of those tiles seen, '
+              f'holding {checked} of the cells ({100.0 * checked / len(tiles):.1f} %)')
     outside = sorted(seen - {(c, r) for c in range(columns) for r in range(rows)})
     if outside:
         sys.exit(f'drc_coverage: windows outside the die: {outside}')
