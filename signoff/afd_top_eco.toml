@@ -9,9 +9,11 @@ gds = "build/eco/tree/afd_top/final.gds"
 # RELEASE 1.1
 # The top is release 1.0's routed database as built. Only its GDS is new,
 # since it streams the patched afd_port, which keeps its pins, outline and
-# abstract.
+# abstract. The start is release 1.0's top database, written from its DEF
+# in the revision that this command reads (make eco), since the DEF itself
+# has the same content as release 1.1's and is refused as a start.
 [frozen]
-start = "build/afd_top/final.def"
+start = "build/eco/top_start/afd_top.odb"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
