@@ -13,6 +13,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PORT := $(ECO_TREE)/afd_port
+# release 1.0's top as the start of the top's frozen check (below)
+ECO_TOP_START := $(ECO_DIR)/top_start/afd_top.odb
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model designs design.json
 ECO_SOURCE_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f)) design.json
@@ -177,7 +179,6 @@ $(ECO_TREE)/afd_top/abstract_check.rpt: $(BUILD)/afd_top/final.def $(ECO_CHECK_L
 # start; the router's own database is of a newer revision than the command
 # reads. The start is release 1.0's top written from its DEF, with release
 # 1.0's abstracts, by the OpenROAD that the command runs.
-ECO_TOP_START := $(ECO_DIR)/top_start/afd_top.odb
 ECO_OPENROAD ?= openroad -no_init -no_splash -exit
 ECO_TOP_START_INPUTS := $(BUILD)/afd_top/final.def $(BUILD)/afd_port/views/afd_port.lef \
   $(BUILD)/afd_fair/views/afd_fair.lef flow/afd_top/release_start.tcl flow/common/settings.tcl
