@@ -521,7 +521,9 @@ every queue.
        visit is being issued whenever stage 0 alone holds one. That
        property check was run once outside the repository, with a
        counter-property that fails as a guard against a vacuous proof, and
-       is not kept
+       is not kept. In run 025 the sign-off command proved this mutant
+       equivalent itself and drew another in its place, so that run's
+       draw of the partition caught 30 of 30 and 20 of 20
 
 Known weaknesses
 ----------------

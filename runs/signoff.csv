@@ -61,3 +61,20 @@ afd_top,synth_cells,7903
 afd_top,throughput_mpps,2380.95
 afd_top,timed_endpoints,13104
 afd_top,wire_length_um,213203
+afd_top_eco,bench_cycles,14814
+afd_top_eco,bench_latency_cycles,18
+afd_top_eco,bench_verdicts_per_kcycle,2000
+afd_top_eco,cell_area_um2,2070.65
+afd_top_eco,core_area_um2,62366
+afd_top_eco,die_area_um2,63482.1
+afd_top_eco,excepted_endpoints,352
+afd_top_eco,exceptions,10
+afd_top_eco,hold_slack_ns,0.003894
+afd_top_eco,max_delays_ns,0.84
+afd_top_eco,period_ns,0.84
+afd_top_eco,power_mw,174.186
+afd_top_eco,setup_slack_ns,0.045339
+afd_top_eco,synth_cells,7903
+afd_top_eco,throughput_mpps,2380.95
+afd_top_eco,timed_endpoints,13104
+afd_top_eco,wire_length_um,213203
