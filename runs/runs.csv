@@ -69,3 +69,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-21,afd_port_eco,signoff,+9.6,0,+11.9,0,0,2635.9,release 1.1: ECO of 1.0's afd_port (1297 cells added; 518 removed; 0 moved); clean make signoff at e27a32a; SIGNOFF PASS recorded; utilization 55.55% open
 024,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,release 1.1 (1.0's layout); SIGNOFF PASS recorded; mutants 29/30 and 20/20
 024,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,release 1.1 (1.0's top with the patched afd_port); 29 checks pass; frozen stops with a tool error on an unchanged top (pending); IR 1.65%
+025,2026-12-21,afd_port_eco,eco_attempt,-46.4,-766,,,,2605.6,make eco-attempts on run 024's build: reuse proved over cut points; 615 cells copied; utilization 55.24%
+025,2026-12-21,afd_port_eco,eco_attempt,-29.4,-203,,,,2628.7,make eco-attempts: cut points with reused nets of 50 ps or more slack; 694 copied; utilization 55.48%
+025,2026-12-21,afd_port_eco,eco_attempt,-34.1,-741,,,,2658.9,make eco-attempts: cut points with reused nets of 100 ps or more slack; 1032 copied; utilization 55.79%
+025,2026-12-21,afd_port_eco,eco_attempt,-116.5,-4773,,,,2656.8,make eco-attempts: cut points with reused nets of 200 ps or more slack; 1390 copied; utilization 55.76%
+025,2026-12-21,afd_port_eco,drc,,,,,0,,DRC seeds 1-6 on the clean run's patched afd_port cover 60.7% of tiles and 97.8% of the patch's added cells; no marker
+025,2026-12-21,afd_port_eco,signoff,+9.6,0,+11.9,0,0,2635.9,release 1.1 clean make signoff at 42bb77f; SIGNOFF PASS recorded (frozen: 1297 added; 518 removed; 0 moved); release run SIGNOFF PASS; utilization 55.55% open
+025,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,release 1.1 (1.0's layout) at 42bb77f; SIGNOFF PASS recorded; release run SIGNOFF PASS; mutants 30/30 and 20/20
+025,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,release 1.1 at 42bb77f; frozen against release 1.0's top database: 0 changes; SIGNOFF PASS recorded; release run SIGNOFF PASS; IR 1.65%
