@@ -122,6 +122,52 @@ eco-attempts: $(foreach attempt,$(ECO_ATTEMPT_NAMES),$(ECO_DIR)/attempts/$(attem
 	  grep -E '^(cells copied|inverters|released nets|nets proved|proved released)' $(ECO_DIR)/attempts/$$attempt/patch.rpt | sed 's/^/               /'; \
 	done
 
+# AREA RECOVERY BOUND
+# How much cell area the patched partition could give back by removing hold
+# buffers and by smaller sizes, with timing, slew and capacitance held
+# (flow/common/eco_recover.tcl, run 026). It measures the routed, patched
+# database and writes nothing back; release 1.1 does not use it.
+ECO_RECOVER_SETUP ?= 10 30
+ECO_RECOVER_HOLD ?= 15
+# ports: the same with the cells on port paths changed too
+$(ECO_DIR)/recovery/ports%.rpt: $(ECO_PORT)/route.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
+  flow/common/timing.tcl $(call sdc_inputs,afd_port)
+	$(check_runner)
+	@mkdir -p $(@D)
+	RECOVER_DB=$(ECO_PORT)/route.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
+	  RECOVER_OUT=$@.new SDC=$(SDC_afd_port) $(PNR) flow/common/eco_recover.tcl > $(@D)/ports$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/ports$*.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_DIR)/recovery/setup%.rpt: $(ECO_PORT)/route.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
+  flow/common/timing.tcl $(call sdc_inputs,afd_port)
+	$(check_runner)
+	@mkdir -p $(@D)
+	RECOVER_DB=$(ECO_PORT)/route.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_OUT=$@.new \
+	  SDC=$(SDC_afd_port) $(PNR) flow/common/eco_recover.tcl > $(@D)/setup$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/setup$*.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco-recovery
+eco-recovery: $(foreach floor,$(ECO_RECOVER_SETUP),$(ECO_DIR)/recovery/setup$(floor).rpt $(ECO_DIR)/recovery/ports$(floor).rpt)
+	@for file in $^; do echo "== $$file"; grep -v '^#' $$file; done
+
+# Release 1.1's routed patch with the area recovery applied, cells on port
+# paths included, and the changed nets routed again (run 026).
+ECO_RECOVER_APPLIED := $(ECO_DIR)/attempts/recover_ports10
+$(ECO_RECOVER_APPLIED)/route.odb: $(ECO_PORT)/route.odb flow/afd_port/recover_attempt.tcl flow/common/eco_recover.tcl \
+  $(call flow_common,afd_port) $(call sdc_inputs,afd_port) $(PNR_PROCS)
+	$(check_runner)
+	@mkdir -p $(@D)
+	RECOVER_START=$(ECO_PORT)/route.odb RECOVER_SETUP=10 RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
+	  RECOVER_OUT=$(@D)/recovery.rpt BUILD_DIR=$(@D) SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS)" \
+	  $(PNR) flow/afd_port/recover_attempt.tcl > $(@D)/recover.log 2>&1 || { tail -n 30 $(@D)/recover.log; exit 1; }
+
+.PHONY: eco-recover-attempt
+eco-recover-attempt: $(ECO_RECOVER_APPLIED)/route.odb
+	@grep -v '^#' $(<D)/recovery.rpt
+	@grep -E '^(Timing recover_|Cells recover_repair: [0-9])' $(<D)/recover.log
+
 # THE TREE
 # Released files that the tree's own make must take as built are named to
 # it as old files (make -o), so that it never rebuilds them.
