@@ -2,14 +2,10 @@
 ===============================================================
 
 The first detailed route of ``afd_port`` closed to 0 violations after five
-iterations, and the router's final check then found 8,060:
-
-.. code-block:: text
-
-   Violations left: 4294 Width Table on M3, 3766 RightWayOnGridOnly on M4.
-   violation type: RightWayOnGridOnly
-       srcs: net:VDD
-       bbox = (1.1120, 1.3380) - (1.2160, 1.3620) on Layer M4
+iterations, and the router's final check then found 8,060: 4,294 width
+markers on M3 and 3,766 on M4 for wires off the preferred direction's grid,
+such as one on VDD at (1.112, 1.338) to (1.216, 1.362) um on M4 (the
+router's report is in ``tools/logs/router.txt``).
 
 Every marker lay on a via stack from the M2 rails to an M5 strap. The same
 check on ``pdn.odb`` and ``place.odb`` found none, and on ``cts.odb`` all

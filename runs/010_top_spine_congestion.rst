@@ -16,14 +16,11 @@ With the placement density of 0.6, the placer packed the intake and the
 spine logic into the gaps, next to the partition pins, and left the spine
 beside ``u_fair`` nearly empty. The first global route closed its overflow
 only after seven extra rounds, and the incremental route after repair
-failed::
-
-    [WARNING GRT-9012] 2% of the die asks for more than detailed routing can fill,
-      up to 138% near (75.2, 85.5) um.
-    [INFO GRT-1286] Routing has little room in the area from (75.2, 0.6) to
-      (120.8, 93.5) um: 1051 nets must cross its edge, and at these settings the
-      router counts 1274 tracks across it. Macros there: u_fair, u_port2.
-    [ERROR GRT-0232] Routing congestion too high.
+failed on congestion: 2 % of the die asked for more than detailed routing
+can fill, up to 138 % near (75.2, 85.5) um, and 1,051 nets had to cross
+the edge of the area from (75.2, 0.6) to (120.8, 93.5) um, beside
+``u_fair`` and ``u_port2``, over 1,274 tracks (the router's messages are in
+``tools/logs/router.txt``).
 
 Fix
 ---
@@ -38,7 +35,7 @@ moves logic out of the gaps into the spine beside ``u_fair``.
      - Density 0.6
      - Density 0.45, routability-driven
    * - Global route after repair
-     - failed (GRT-0232)
+     - failed (congestion)
      - no overflow
    * - WNS / hold after repair, SS and FF (ps)
      -

@@ -7,12 +7,10 @@ First run
 The floorplan had the core equal to the die, so the rails and the first
 M5 strap ran along the die edge, under the descriptor pins on the west edge
 and the register, clock and scan pins on the south edge. The router's vias
-down from those pins met the VDD strap::
-
-    violation type: Cut Short
-        srcs: net:dsc2_tuple[55] net:VDD
-        bbox = (0.0360, 82.3380) - (0.0430, 82.3440) on Layer V3
-    [WARNING DRT-9910] 668 violations are left after 1 rounds; this layout does not close.
+down from those pins met the VDD strap: a cut short between
+``dsc2_tuple[55]`` and VDD on V3 at (0.036, 82.338) um, for example, and
+the router left 668 violations after its first round (its report and
+message are in ``tools/logs/router.txt``).
 
 The core now stands one margin (1.08 um, four rows) inside the die on every
 side, and the grid's rails and straps stop there. The offsets of the M7
@@ -49,7 +47,7 @@ Detailed routing stalled at 11 markers, and the check after fill reads 28:
   ``in_tuple[41]``) and one at each edge of ``u_fair``, all against the
   abstracts' merged M5 obstruction;
 - one ``Short`` between ``_03830_`` and ``_03863_`` on M6 at the north pin
-  edge of ``u_fair`` (154.0, 145.9 um), which stops extraction (RCX-0577);
+  edge of ``u_fair`` (154.0, 145.9 um), which stops extraction;
 - 16 ``Cut Spacing`` of V6 cuts and one ``Metal Spacing`` of VSS on M6 where
   the top's M7 straps land on the M6 straps of ``u_port2`` and ``u_port3``,
   next to the partitions' own M6 wires.

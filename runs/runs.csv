@@ -22,7 +22,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-20,afd_top,place,+0.6,0,-5.8,,,,every chain ends on a flop next to the scan outputs; placement-level partition views
 009,2026-12-20,afd_top,cts,-152.1,-3354.2,-161.9,,,1972.7,own trunk on placement-level views: partition clock pins 634 to 1003 ps; test of the script only
 009,2026-12-20,afd_top,cts,-5.7,-5.7,+10.0,,,1807.3,routed partition views; pins 237 to 244 ps (afd_port) and 284 ps (afd_fair); top registers 465 ps mean; 1797 hold buffers (8.2%)
-010,2026-12-20,afd_top,grt,,,,fail,,,placement density 0.6; lower spine gap 138% full; incremental route after repair failed (GRT-0232)
+010,2026-12-20,afd_top,grt,,,,fail,,,placement density 0.6; lower spine gap 138% full; incremental route after repair failed on congestion
 010,2026-12-20,afd_top,grt,+1.8,0,+6.7,0,,2153.9,routability-driven placement at density 0.45; 1988 hold buffers (7.7%)
 011,2026-12-20,afd_top,route,,,,0,668,,core equal to the die; pin vias met the rails and the first M5 strap; route stalled
 011,2026-12-20,afd_top,route,+32.5,0,+8.2,0,83,,core margin 1.08 um; markers at partition pins (merged abstract obstructions) and V6 cuts over the partitions; four shorts at u_fair
@@ -77,3 +77,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,2026-12-21,afd_port_eco,signoff,+9.6,0,+11.9,0,0,2635.9,release 1.1 clean make signoff at 42bb77f; SIGNOFF PASS recorded (frozen: 1297 added; 518 removed; 0 moved); release run SIGNOFF PASS; utilization 55.55% open
 025,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,release 1.1 (1.0's layout) at 42bb77f; SIGNOFF PASS recorded; release run SIGNOFF PASS; mutants 30/30 and 20/20
 025,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,release 1.1 at 42bb77f; frozen against release 1.0's top database: 0 changes; SIGNOFF PASS recorded; release run SIGNOFF PASS; IR 1.65%
+026,2026-12-21,afd_port_eco,eco_recovery,+8.3,0,+12.8,,,2597.6,make eco-recovery at ee8b316 on release 1.1's routed patch: setup floor 10 ps; port paths left alone; 183 hold buffers removed and 1163 cells smaller; utilization 55.17% before rerouting; nothing written back
+026,2026-12-21,afd_port_eco,eco_recovery,+8.3,0,+12.8,,,2581.7,make eco-recovery: setup floor 10 ps with port paths changed; 208 hold buffers removed and 1537 cells smaller; utilization 55.00% before rerouting; nothing written back
+026,2026-12-21,afd_port_eco,eco_attempt,+6.8,0,+9.6,,0,2582.4,make eco-recover-attempt: the row above applied and 3077 nets routed again; utilization 55.003% (floorplan check FAIL); not taken into release 1.1

@@ -84,7 +84,7 @@ proc change_stands {pins} {
 
 # Nets on macro pins keep their wires: the SRAMs' pins lie close together
 # on one edge, and the router found no access to some of them again once
-# their neighbours stood (DRT-0073, run 026).
+# their neighbours stood (run 026).
 proc on_macro_pin {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
