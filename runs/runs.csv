@@ -80,3 +80,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-21,afd_port_eco,eco_recovery,+8.3,0,+12.8,,,2597.6,make eco-recovery at ee8b316 on release 1.1's routed patch: setup floor 10 ps; port paths left alone; 183 hold buffers removed and 1163 cells smaller; utilization 55.17% before rerouting; nothing written back
 026,2026-12-21,afd_port_eco,eco_recovery,+8.3,0,+12.8,,,2581.7,make eco-recovery: setup floor 10 ps with port paths changed; 208 hold buffers removed and 1537 cells smaller; utilization 55.00% before rerouting; nothing written back
 026,2026-12-21,afd_port_eco,eco_attempt,+6.8,0,+9.6,,0,2582.4,make eco-recover-attempt: the row above applied and 3077 nets routed again; utilization 55.003% (floorplan check FAIL); not taken into release 1.1
+027,2026-12-21,afd_port_eco,signoff,+9.6,0,+11.9,0,0,2635.9,release 1.1 rebuilt by a clean make signoff at 05f2b5a; SIGNOFF PASS; record check equal to run 025's figures; same final DEFs as run 025; utilization 55.55% open
+027,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff at 05f2b5a; SIGNOFF PASS; record check equal to run 025's figures
+027,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,clean make signoff at 05f2b5a; SIGNOFF PASS; record check equal to run 025's figures; flat hold FF +4.1
+027,2026-12-21,afd_top_eco,drc,,,,,0,,DRC seeds 1-4 on release 1.1's top (run 025's build) cover 40.9% of 650 tiles; no marker
