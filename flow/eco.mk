@@ -69,17 +69,31 @@ $(ECO_PORT)/patch.tcl: $(ECO_PORT)/start.v $(ECO_PORT)/synth/afd_port.v flow/com
 	  $(foreach file,$(ECO_LEFS),--lef $(file)) $(foreach file,$(ECO_LIBERTY),--liberty $(file)) \
 	  --ignore-port scan_out --tcl $@ --report $(ECO_PORT)/patch.rpt
 
-# The patched layout, routed and repaired; the ordinary final stage then
-# fills it and writes the database that sign-off reads.
-$(ECO_PORT)/route.inputs: flow/afd_port/eco.tcl flow/common/eco.tcl $(call flow_common,afd_port) $(ECO_START) \
+# The patched layout, routed and repaired.
+$(ECO_PORT)/patched.inputs: flow/afd_port/eco.tcl flow/common/eco.tcl $(call flow_common,afd_port) $(ECO_START) \
   $(ECO_PORT)/patch.tcl $(call sdc_inputs,afd_port) $(PNR_PROCS) FORCE
 	$(update_inputs)
 
-$(ECO_PORT)/route.odb: $(ECO_PORT)/route.inputs
+$(ECO_PORT)/patched.odb: $(ECO_PORT)/patched.inputs
 	$(check_runner)
 	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PORT)/patch.tcl BUILD_DIR=$(ECO_PORT) NETLIST=$(ECO_PORT)/synth/afd_port.v \
 	  SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS)" $(PNR) flow/afd_port/eco.tcl > $(ECO_PORT)/eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_PORT)/eco.log; exit 1; }
+
+# Area recovery on the patched layout (run 028): hold buffers and timing
+# repair's buffers removed and cells made smaller where timing allows, the
+# changed nets routed again. Its settings are in the script. The ordinary
+# final stage then fills the result and writes the database that sign-off
+# reads.
+$(ECO_PORT)/route.inputs: flow/afd_port/recover.tcl flow/common/eco_recover.tcl flow/common/eco.tcl \
+  $(call flow_common,afd_port) $(ECO_PORT)/patched.odb $(call sdc_inputs,afd_port) $(PNR_PROCS) $(PNR_ACCESS_PROCS) FORCE
+	$(update_inputs)
+
+$(ECO_PORT)/route.odb: $(ECO_PORT)/route.inputs
+	$(check_runner)
+	RECOVER_START=$(ECO_PORT)/patched.odb RECOVER_OUT=$(ECO_PORT)/recovery.rpt RECOVER_CELLS=$(ECO_PORT)/recover_cells.txt \
+	  BUILD_DIR=$(ECO_PORT) SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS) $(PNR_ACCESS_PROCS)" $(PNR) flow/afd_port/recover.tcl \
+	  > $(ECO_PORT)/recover.log 2>&1 || { tail -n 30 $(ECO_PORT)/recover.log; exit 1; }
 
 # ATTEMPTS AT A SMALLER PATCH
 # Release 1.1's patch reuses a released net only where an exact comparison
@@ -102,7 +116,7 @@ ECO_ATTEMPT_cut_slack100 := --cut-points --slack $(ECO_PORT)/start.slack --reuse
 ECO_ATTEMPT_cut_slack200 := --cut-points --slack $(ECO_PORT)/start.slack --reuse-slack 200
 
 define eco_attempt
-$(ECO_DIR)/attempts/$(1)/route.odb: $(ECO_PORT)/start.v $(ECO_PORT)/synth/afd_port.v $(ECO_PORT)/start.slack \
+$(ECO_DIR)/attempts/$(1)/patched.odb: $(ECO_PORT)/start.v $(ECO_PORT)/synth/afd_port.v $(ECO_PORT)/start.slack \
   flow/common/eco_patch.py flow/afd_port/eco.tcl flow/common/eco.tcl $(ECO_START)
 	$$(check_runner)
 	@mkdir -p $$(@D)
@@ -116,57 +130,55 @@ endef
 $(foreach attempt,$(ECO_ATTEMPT_NAMES),$(eval $(call eco_attempt,$(attempt))))
 
 .PHONY: eco-attempts
-eco-attempts: $(foreach attempt,$(ECO_ATTEMPT_NAMES),$(ECO_DIR)/attempts/$(attempt)/route.odb)
+eco-attempts: $(foreach attempt,$(ECO_ATTEMPT_NAMES),$(ECO_DIR)/attempts/$(attempt)/patched.odb)
 	@for attempt in $(ECO_ATTEMPT_NAMES); do \
 	  printf '%-14s %s\n' $$attempt "$$(grep -E '^(Timing route|Cells route: [0-9])' $(ECO_DIR)/attempts/$$attempt/eco.log | tr '\n' ' ')"; \
 	  grep -E '^(cells copied|inverters|released nets|nets proved|proved released)' $(ECO_DIR)/attempts/$$attempt/patch.rpt | sed 's/^/               /'; \
 	done
 
 # AREA RECOVERY BOUND
-# How much cell area the patched partition could give back by removing hold
-# buffers and by smaller sizes, with timing, slew and capacitance held
-# (flow/common/eco_recover.tcl, run 026). It measures the routed, patched
-# database and writes nothing back; release 1.1 does not use it.
+# How much cell area the patched layout could give back at other settings
+# (flow/common/eco_recover.tcl, runs 026 and 028), measured on the patch
+# step's routed database before recovery. It writes nothing back: setup
+# floors of 10 and 30 ps at the changed pins, with the cells on the
+# partition's port paths left alone (setup*) or changed too (ports*), and
+# timing repair's buffers kept; and (buffers*) at four floors with both.
 ECO_RECOVER_SETUP ?= 10 30
 ECO_RECOVER_HOLD ?= 15
-# ports: the same with the cells on port paths changed too
-$(ECO_DIR)/recovery/ports%.rpt: $(ECO_PORT)/route.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
+$(ECO_DIR)/recovery/ports%.rpt: $(ECO_PORT)/patched.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
   flow/common/timing.tcl $(call sdc_inputs,afd_port)
 	$(check_runner)
 	@mkdir -p $(@D)
-	RECOVER_DB=$(ECO_PORT)/route.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
+	RECOVER_DB=$(ECO_PORT)/patched.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
 	  RECOVER_OUT=$@.new SDC=$(SDC_afd_port) $(PNR) flow/common/eco_recover.tcl > $(@D)/ports$*.log 2>&1 || \
 	  { tail -n 20 $(@D)/ports$*.log; exit 1; }
 	mv $@.new $@
 
-$(ECO_DIR)/recovery/setup%.rpt: $(ECO_PORT)/route.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
+$(ECO_DIR)/recovery/setup%.rpt: $(ECO_PORT)/patched.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
   flow/common/timing.tcl $(call sdc_inputs,afd_port)
 	$(check_runner)
 	@mkdir -p $(@D)
-	RECOVER_DB=$(ECO_PORT)/route.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_OUT=$@.new \
+	RECOVER_DB=$(ECO_PORT)/patched.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_OUT=$@.new \
 	  SDC=$(SDC_afd_port) $(PNR) flow/common/eco_recover.tcl > $(@D)/setup$*.log 2>&1 || \
 	  { tail -n 20 $(@D)/setup$*.log; exit 1; }
 	mv $@.new $@
 
-.PHONY: eco-recovery
-eco-recovery: $(foreach floor,$(ECO_RECOVER_SETUP),$(ECO_DIR)/recovery/setup$(floor).rpt $(ECO_DIR)/recovery/ports$(floor).rpt)
-	@for file in $^; do echo "== $$file"; grep -v '^#' $$file; done
-
-# Release 1.1's routed patch with the area recovery applied, cells on port
-# paths included, and the changed nets routed again (run 026).
-ECO_RECOVER_APPLIED := $(ECO_DIR)/attempts/recover_ports10
-$(ECO_RECOVER_APPLIED)/route.odb: $(ECO_PORT)/route.odb flow/afd_port/recover_attempt.tcl flow/common/eco_recover.tcl \
-  $(call flow_common,afd_port) $(call sdc_inputs,afd_port) $(PNR_PROCS)
+# buffers*: port paths changed and timing repair's buffers removed too, as
+# the release's recovery does at its floor of 20 ps (run 028)
+ECO_RECOVER_BUFFER_SETUP ?= 10 20 30 40
+$(ECO_DIR)/recovery/buffers%.rpt: $(ECO_PORT)/patched.odb flow/common/eco_recover.tcl flow/common/settings.tcl \
+  flow/common/timing.tcl $(call sdc_inputs,afd_port)
 	$(check_runner)
 	@mkdir -p $(@D)
-	RECOVER_START=$(ECO_PORT)/route.odb RECOVER_SETUP=10 RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
-	  RECOVER_OUT=$(@D)/recovery.rpt BUILD_DIR=$(@D) SDC=$(SDC_afd_port) PNR_PROCS="$(PNR_PROCS)" \
-	  $(PNR) flow/afd_port/recover_attempt.tcl > $(@D)/recover.log 2>&1 || { tail -n 30 $(@D)/recover.log; exit 1; }
+	RECOVER_DB=$(ECO_PORT)/patched.odb RECOVER_SETUP=$* RECOVER_HOLD=$(ECO_RECOVER_HOLD) RECOVER_PORT_PATHS=1 \
+	  RECOVER_BUFFERS=1 RECOVER_OUT=$@.new SDC=$(SDC_afd_port) $(PNR) flow/common/eco_recover.tcl > $(@D)/buffers$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/buffers$*.log; exit 1; }
+	mv $@.new $@
 
-.PHONY: eco-recover-attempt
-eco-recover-attempt: $(ECO_RECOVER_APPLIED)/route.odb
-	@grep -v '^#' $(<D)/recovery.rpt
-	@grep -E '^(Timing recover_|Cells recover_repair: [0-9])' $(<D)/recover.log
+.PHONY: eco-recovery
+eco-recovery: $(foreach floor,$(ECO_RECOVER_SETUP),$(ECO_DIR)/recovery/setup$(floor).rpt $(ECO_DIR)/recovery/ports$(floor).rpt) \
+  $(foreach floor,$(ECO_RECOVER_BUFFER_SETUP),$(ECO_DIR)/recovery/buffers$(floor).rpt)
+	@for file in $^; do echo "== $$file"; grep -v '^#' $$file; done
 
 # THE TREE
 # Released files that the tree's own make must take as built are named to
@@ -199,7 +211,7 @@ eco: $(ECO_PORT)/route.odb $(ECO_TREE)/linked $(ECO_TOP_START)
 # other cells stops here until the list is written again.
 ECO_EXCEPT := signoff/afd_port_eco.frozen.toml
 $(ECO_PORT)/frozen.toml: $(ECO_PORT)/route.odb flow/common/eco_except.py
-	python3 flow/common/eco_except.py --cells $(ECO_PORT)/eco_cells.txt --out $@
+	python3 flow/common/eco_except.py --cells $(ECO_PORT)/eco_cells.txt --recovered $(ECO_PORT)/recover_cells.txt --out $@
 
 .PHONY: eco-except-check
 eco-except-check: $(ECO_PORT)/frozen.toml

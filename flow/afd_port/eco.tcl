@@ -92,4 +92,4 @@ report_stage_cells route
 # fillers are left out, since the final stage places them again.
 eco_write_cells $::env(BUILD_DIR)/eco_cells.txt $start_cells
 
-save_stage route
+save_stage patched

@@ -1,20 +1,23 @@
-# AREA RECOVERY BOUND OF THE PATCHED PARTITION
-# Measures how much cell area the patched afd_port could give back without
-# losing timing: first by removing hold buffers, then by giving cells the
-# smallest size of their function and threshold voltage that the flow may
-# use. Every change is kept only if, on the routed layout's extracted
-# wires at SS and FF, the worst setup and hold slack, the slew and
-# capacitance violations and the pins of the changed cell stay within the
+# AREA RECOVERY OF THE PATCHED PARTITION
+# Gives cell area of the patched afd_port back without losing timing:
+# first by removing hold buffers, then by giving cells the smallest size
+# of their function and threshold voltage that the flow may use, and, if
+# asked, by removing the buffers of timing repair. Every change is kept
+# only if, on the routed layout's extracted wires at SS and FF, the worst
+# setup and hold slack, the slew and capacitance violations and the pins
+# of the changed cell stay within the
 # limits below; otherwise it is taken back. Run alone on RECOVER_DB, it
 # writes nothing back: the report gives the area each step frees and the
 # utilization it would leave, before any rerouting. Sourced by
-# flow/afd_port/recover_attempt.tcl with the design loaded and extracted (no
+# flow/afd_port/recover.tcl with the design loaded and extracted (no
 # RECOVER_DB), it removes the bypassed buffers and leaves the nets to route
 # again in ::recover_nets.
-# Clock-tree cells, macros and the cells on macro pins are left alone.
+# Clock-tree cells, macros, and the cells on the nets of macro pins and of
+# the partition's own pins are left alone.
 #   RECOVER_SETUP  least setup slack at a changed cell's pins (ps)
 #   RECOVER_HOLD   least hold slack at those pins (ps)
 #   RECOVER_PORT_PATHS  1 to change cells on port paths too (default 0)
+#   RECOVER_BUFFERS  1 to remove timing repair's own buffers too (default 0)
 set recover_alone [info exists ::env(RECOVER_DB)]
 if {$recover_alone} {
   source flow/common/settings.tcl
@@ -63,15 +66,21 @@ proc design_state {} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# A change stands if the design is no worse than at the start and the
-# changed cell's own pins keep the floors.
+# A change stands if the design is no worse than before it and the changed
+# cell's own pins keep the floors. "Before" is the start, or the state that
+# the last undone bypass left (see try_bypass).
 proc change_stands {pins} {
-  global start_state setup_floor hold_floor
-  lassign $start_state wns hold slews caps
+  global reference_state
+  lassign $reference_state wns hold slews caps
   lassign [design_state] now_wns now_hold now_slews now_caps
   if {$now_wns < $wns - 1e-3 || $now_hold < $hold - 1e-3 || $now_slews > $slews || $now_caps > $caps} {
     return 0
   }
+  return [pins_keep_floors $pins]
+}
+
+proc pins_keep_floors {pins} {
+  global setup_floor hold_floor
   foreach pin $pins {
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
@@ -82,10 +91,15 @@ proc change_stands {pins} {
   return 1
 }
 
-# Nets on macro pins keep their wires: the SRAMs' pins lie close together
-# on one edge, and the router found no access to some of them again once
-# their neighbours stood (run 026).
-proc on_macro_pin {net} {
+# Nets on macro pins and on the partition's own pins keep their wires. The
+# SRAMs' pins lie close together on one edge, and the router found no
+# access to some of them again once their neighbours stood (run 026). A net
+# on a pin of the partition, routed again, moves the wires at the pin edge
+# that the abstract gives the top (run 028).
+proc on_held_pin {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return 1
@@ -94,9 +108,21 @@ proc on_macro_pin {net} {
   return 0
 }
 
-proc touches_macro {inst} {
+# Recovery times the functional mode, where the scan enable is held low and
+# the scan inputs are not timed: a buffer on a net that reaches a scan
+# input or enable stays, so that shift mode keeps its hold margin.
+proc on_scan_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {SI SE}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc touches_held_net {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [on_macro_pin [$iterm getNet]]} {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [on_held_pin [$iterm getNet]]} {
       return 1
     }
   }
@@ -170,41 +196,51 @@ if {[info exists ::env(RECOVER_PORT_PATHS)] && $::env(RECOVER_PORT_PATHS) eq "1"
   set port_cells [port_path_cells]
 }
 
+# The functional constraints hold the scan enable low, and a constant net
+# gets no slew of its own in the timer; sign-off still holds the scan
+# enable's tree to the slew limit. The recovery times that tree as a
+# switching net (and the scan paths with it), and the constraint comes back
+# at the end.
+unset_case_analysis [get_ports scan_en]
+# Slews are judged against a limit 20 ps under the kit's 320 ps, since the
+# wires routed again after recovery move them by a few ps (run 028). The
+# limit stays for the repair after routing.
+set_max_transition 300 [current_design]
 set start_state [design_state]
+set reference_state $start_state
 set start_utilization [utilization]
 lassign $start_state wns hold slews caps
 puts "Recovery: [llength [lsearch -all -not -glob [dict keys $port_cells] *,*]] cells on port paths left alone"
 puts [format "Recovery start: WNS %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, utilization %.2f %%" \
   $wns $hold $slews $caps $start_utilization]
 
-# HOLD BUFFERS
-# A hold buffer goes if its path keeps the floors without it: its loads are
+# BUFFERS
+# A buffer goes if its path keeps the floors without it: its loads are
 # joined to its input net and the buffer is left unconnected, which is
-# undone exactly if the change does not stand.
-set removed 0
-set removed_area 0.0
-set tried 0
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && ![dict exists $port_cells [$inst getName]] && ![touches_macro $inst]} {
-    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
-    if {$slack ne "INF"} {
-      lappend candidates [list $slack [$inst getName]]
-    }
-  }
-}
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate slack name
-  if {$slack < $hold_floor} {
-    break
-  }
-  set inst [$block findInst $name]
+# undone if the change does not stand. Hold buffers (named hold*) are
+# tried first, most hold slack first. With RECOVER_BUFFERS=1, the buffers
+# that timing repair put in for setup, slew or capacitance (named
+# rebuffer*, split* or wire*) are tried last, after the sizes, most setup
+# slack first; the buffers on the partition's ports and the clock tree's
+# stay.
+proc try_bypass {inst} {
+  global bypassed
   set input [$inst findITerm A]
   set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return -1
+  }
   set input_net [$input getNet]
   set output_net [$output getNet]
   if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
-    continue
+    return -1
+  }
+  # Only nets whose pins already keep the floors are touched: undoing a
+  # change leaves the input net with estimated instead of extracted wires,
+  # which on a path near the worst slack would move the design's own figure.
+  set pins [get_pins -quiet -of_objects [get_nets [list [$input_net getName] [$output_net getName]]]]
+  if {![pins_keep_floors $pins] || [on_scan_pin $input_net] || [on_scan_pin $output_net]} {
+    return -1
   }
   set loads {}
   foreach iterm [$output_net getITerms] {
@@ -212,7 +248,6 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lappend loads $iterm
     }
   }
-  incr tried
   $input disconnect
   foreach iterm $loads {
     $iterm disconnect
@@ -220,22 +255,76 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   }
   set pins [get_pins -quiet -of_objects [get_nets [$input_net getName]]]
   if {[change_stands $pins]} {
-    incr removed
-    set removed_area [expr {$removed_area + [master_area [$inst getMaster]]}]
     lappend bypassed $inst
     lappend ::recover_nets [$input_net getName]
-  } else {
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output_net
-    }
-    $input connect $input_net
+    return 1
   }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  $input connect $input_net
+  # The two nets now carry estimated instead of extracted wires, which can
+  # read worse than before; the next change is judged against that.
+  set ::reference_state [design_state]
+  return 0
 }
+
+proc bypass_candidates {kind} {
+  global block port_cells
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $port_cells $name] || [touches_held_net $inst]} {
+      continue
+    }
+    if {$kind eq "hold"} {
+      if {![string match hold* $name]} {
+        continue
+      }
+      set slack [get_property [get_pins $name/Y] slack_min]
+    } else {
+      if {![regexp {^(rebuffer|split|wire)} $name] || ![string match BUF* [[$inst getMaster] getName]]
+          || [is_clock_cell $inst]} {
+        continue
+      }
+      set slack [get_property [get_pins $name/Y] slack_max]
+    }
+    if {$slack ne "INF"} {
+      lappend candidates [list $slack $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $candidates]
+}
+
+proc bypass_buffers {kind floor} {
+  global block
+  set removed 0
+  set removed_area 0.0
+  set tried 0
+  foreach candidate [bypass_candidates $kind] {
+    lassign $candidate slack name
+    if {$slack < $floor} {
+      break
+    }
+    set inst [$block findInst $name]
+    set result [try_bypass $inst]
+    if {$result < 0} {
+      continue
+    }
+    incr tried
+    if {$result} {
+      incr removed
+      set removed_area [expr {$removed_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return [list $removed $tried $removed_area]
+}
+
+lassign [bypass_buffers hold $hold_floor] removed tried removed_area
 lassign [design_state] wns hold slews caps
 puts [format "Recovery hold buffers: %d of %d tried removed, %.2f um2; WNS %.1f ps, hold %.1f ps" \
   $removed $tried $removed_area $wns $hold]
-
 # SIZES
 # Cells with most setup slack first; each takes the smallest size that
 # stands.
@@ -255,7 +344,7 @@ set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [is_clock_cell $inst]
-      || [dict exists $port_cells [$inst getName]] || [touches_macro $inst]} {
+      || [dict exists $port_cells [$inst getName]] || [touches_held_net $inst]} {
     continue
   }
   if {![regexp {^(.*)x([0-9]+f?)_ASAP7_75t_(\w+)$} [$master getName] -> base drive vt]} {
@@ -307,21 +396,33 @@ lassign [design_state] wns hold slews caps
 puts [format "Recovery sizes: %d of %d cells made smaller, %.2f um2; WNS %.1f ps, hold %.1f ps" \
   $resized [llength $candidates] $resized_area $wns $hold]
 
-if {$tried == 0 || [llength $candidates] == 0} {
-  error "recovery: no hold buffer or no cell to try, so nothing was measured"
+set recover_buffers [expr {[info exists ::env(RECOVER_BUFFERS)] && $::env(RECOVER_BUFFERS) eq "1"}]
+if {$recover_buffers} {
+  lassign [bypass_buffers repair $setup_floor] repair_removed repair_tried repair_area
+  lassign [design_state] wns hold slews caps
+  puts [format "Recovery repair buffers: %d of %d tried removed, %.2f um2; WNS %.1f ps, hold %.1f ps" \
+    $repair_removed $repair_tried $repair_area $wns $hold]
 }
+
+if {$tried == 0 || [llength $candidates] == 0 || ($recover_buffers && $repair_tried == 0)} {
+  error "recovery: no hold buffer, repair buffer or cell to try, so nothing was measured"
+}
+set_case_analysis 0 [get_ports scan_en]
 set end_utilization [utilization]
 set file [open $::env(RECOVER_OUT) w]
 if {$recover_alone} {
   puts $file "# generated by flow/common/eco_recover.tcl from $::env(RECOVER_DB); nothing written back"
 } else {
-  puts $file "# generated by flow/common/eco_recover.tcl in flow/afd_port/recover_attempt.tcl, before routing again"
+  puts $file "# generated by flow/common/eco_recover.tcl in flow/afd_port/recover.tcl, before routing again"
 }
 puts $file "setup floor (ps)\t$setup_floor"
 puts $file "hold floor (ps)\t$hold_floor"
 puts $file "cells on port paths left alone\t[llength [lsearch -all -not -glob [dict keys $port_cells] *,*]]"
 puts $file [format "utilization before (%%)\t%.2f" $start_utilization]
 puts $file [format "hold buffers removed\t%d of %d tried\t%.2f um2" $removed $tried $removed_area]
+if {$recover_buffers} {
+  puts $file [format "repair buffers removed\t%d of %d tried\t%.2f um2" $repair_removed $repair_tried $repair_area]
+}
 puts $file [format "cells made smaller\t%d of %d candidates\t%.2f um2" $resized [llength $candidates] $resized_area]
 puts $file [format "utilization after (%%)\t%.2f" $end_utilization]
 puts $file [format "WNS / hold after (ps)\t%.1f / %.1f" $wns $hold]
@@ -330,8 +431,14 @@ close $file
 puts [format "Recovery: utilization %.2f %% -> %.2f %%" $start_utilization $end_utilization]
 
 if {!$recover_alone} {
+  # A bypassed buffer's output net keeps no pin once the buffer goes, but
+  # its wires would still lie on the pins that it fed: the net goes too.
   foreach inst $bypassed {
+    set output_net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
   }
   set bypassed {}
   set ::recover_nets [lsort -unique $::recover_nets]
