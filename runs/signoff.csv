@@ -32,18 +32,18 @@ afd_port,wire_length_um,90959.3
 afd_port_eco,bench_cycles,10628
 afd_port_eco,bench_latency_cycles,14
 afd_port_eco,bench_verdicts_per_kcycle,500
-afd_port_eco,cell_area_um2,2635.87
+afd_port_eco,cell_area_um2,2576.33
 afd_port_eco,core_area_um2,9801.96
 afd_port_eco,die_area_um2,10248
 afd_port_eco,excepted_endpoints,0
 afd_port_eco,exceptions,2
-afd_port_eco,hold_slack_ns,0.011868
+afd_port_eco,hold_slack_ns,0.008546
 afd_port_eco,period_ns,0.84
-afd_port_eco,power_mw,36.6514
-afd_port_eco,setup_slack_ns,0.009565
+afd_port_eco,power_mw,36.483
+afd_port_eco,setup_slack_ns,0.010284
 afd_port_eco,synth_cells,14201
 afd_port_eco,timed_endpoints,13302
-afd_port_eco,wire_length_um,100785
+afd_port_eco,wire_length_um,99734.3
 afd_top,bench_cycles,14814
 afd_top,bench_latency_cycles,18
 afd_top,bench_verdicts_per_kcycle,2000
@@ -72,8 +72,8 @@ afd_top_eco,exceptions,10
 afd_top_eco,hold_slack_ns,0.003894
 afd_top_eco,max_delays_ns,0.84
 afd_top_eco,period_ns,0.84
-afd_top_eco,power_mw,174.186
-afd_top_eco,setup_slack_ns,0.045339
+afd_top_eco,power_mw,173.512
+afd_top_eco,setup_slack_ns,0.049828
 afd_top_eco,synth_cells,7903
 afd_top_eco,throughput_mpps,2380.95
 afd_top_eco,timed_endpoints,13104
