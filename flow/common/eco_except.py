@@ -33,7 +33,7 @@ def main():
         words = line.split()
         if words[0] == 'added':
             patch_added.add(words[1].replace('\\', ''))
-    recovered_removed, recovered_resized = [], 0
+    recovered_removed, recovered_resized, released_resized = [], 0, 0
     for line in open(args.recovered):
         words = line.split()
         if len(words) < 3 or words[0] not in ('added', 'removed', 'resized'):
@@ -48,6 +48,8 @@ def main():
             sys.exit(f'eco_except: the recovery added the register {name}')
         elif words[0] == 'resized':
             recovered_resized += 1
+            if name not in patch_added:
+                released_resized += 1
     if recovered_resized == 0:
         sys.exit(f'eco_except: {args.recovered} lists no resized cell')
 
@@ -55,8 +57,9 @@ def main():
              '# not edited by hand.',
              f'# {len(removed)} cells removed by the patch, {len(recovered_removed)} released buffers removed by',
              f'# the recovery and {len(added)} registers added. The other added cells, the patch\'s logic and',
-             '# repair\'s buffers, change no kept part and count only in cells_added; the recovery\'s',
-             f'# {recovered_resized} smaller cells keep their places and count in cells_resized.',
+             f'# repair\'s buffers, change no kept part and count only in cells_added. The recovery gives',
+             f'# {recovered_resized} cells a smaller size in their places; the {released_resized} of them that were',
+             '# released count in cells_resized.',
              '[frozen]',
              'reason = "the functional patch of release 1.1 and its area recovery: the patch removes the released '
              'logic of the changed registers\' and memory pins\' fan-in that drives nothing once those pins take '
