@@ -8,11 +8,11 @@ behaviour are specified in the interface document. These notes give what
 the chip needs around the block: the clock latency to match, the port
 budgets, where the pins are, the power grid and the scan chains.
 
-The figures are those of release 1.1 (run 024). Its top is release 1.0's
+The figures are those of release 1.1 (run 028). Its top is release 1.0's
 layout, from run 022, which rebuilt every level from a clean checkout, and
-its ``afd_port`` is release 1.0's with the functional patch of section
-"Changes in release 1.1". Where the patch moved a figure of the partition,
-the figure here is run 024's. The top's clock tree was then built again, with register
+its ``afd_port`` is release 1.0's with the functional patch and the area
+recovery of section "Changes in release 1.1". Where the ECO moved a figure
+of the partition or of the block, the figure here is run 028's. The top's clock tree was then built again, with register
 clusters of at most 40 um, and routed anew from the same placement. The
 layout, the hand-off views, the sign-off runs and the project's own checks
 of the top are those of that final top. Figures that rest on the timing of
@@ -92,32 +92,32 @@ at its ``clk`` pin.
      - Internal FF
    * - ``u_port0``
      - 235.1
-     - 187.1
+     - 187.2
      - 174.2
-     - 139.5
+     - 139.6
      - 139.7
-     - 113.2
+     - 113.3
    * - ``u_port1``
      - 260.9
-     - 187.1
+     - 187.2
      - 191.0
-     - 139.5
+     - 139.6
      - 151.5
-     - 113.2
+     - 113.3
    * - ``u_port2``
      - 243.3
-     - 187.0
+     - 187.2
      - 177.7
-     - 139.5
+     - 139.6
      - 140.5
-     - 113.1
+     - 113.3
    * - ``u_port3``
      - 269.0
-     - 187.1
+     - 187.2
      - 194.2
-     - 139.5
+     - 139.6
      - 152.0
-     - 113.1
+     - 113.3
    * - ``u_fair``
      - 248.6
      - 163.5
@@ -127,7 +127,7 @@ at its ``clk`` pin.
      - 98.0
 
 Over all registers of the block, partitions included, the arrivals at SS
-lie between 409.5 and 477.8 ps. The copies in the east column (``u_port1``
+lie between 409.5 and 477.0 ps. The copies in the east column (``u_port1``
 and ``u_port3``) are reached 26 ps later than those in the west column.
 The figures are from one flat timing session per corner, every copy with
 its own parasitics. The SDC files of the hand-off name, for each
@@ -223,15 +223,15 @@ partition pin within its budget at SS and FF on the top's routed layout.
      - TT
      - FF
    * - ``afd_port``
-     - 194.1
-     - 144.0
-     - 116.5
+     - 194.3
+     - 144.1
+     - 116.6
    * - ``afd_fair``
      - 171.0
      - 126.0
      - 101.3
 
-In shift mode the reference of ``afd_port`` lies 1.6 to 1.8 ps later, and
+In shift mode the reference of ``afd_port`` lies 1.7 to 1.8 ps later, and
 that of ``afd_fair`` does not move. These figures lie 3 to 8 ps above the
 internal latencies measured in place, where the top's own clock buffer
 drives the pin.
@@ -344,13 +344,13 @@ levels add, so the limit is shared out, with 2.5 % for ``afd_top`` and
      - Workload
    * - ``afd_top``
      - 2.5 %
-     - 1.63 % / 1.62 %
-     - 172.7 mW, whole block
+     - 1.64 % / 1.63 %
+     - 173.5 mW, whole block
      - the top's bench
    * - ``afd_port``
      - 0.5 %
      - 0.41 % / 0.47 %
-     - 36.3 mW each copy
+     - 36.5 mW each copy
      - its own bench, one port at line rate
    * - ``afd_fair``
      - 0.5 %
@@ -360,9 +360,10 @@ levels add, so the limit is shared out, with 2.5 % for ``afd_top`` and
 
 The top's analysis feeds the power of each partition copy in through the
 copy's M6 straps. It takes that figure from the partition's own sign-off
-run, so the top's drop rests on 36.3 mW for each port copy and 16.9 mW for
+run, so the top's drop rests on 36.5 mW for each port copy and 16.9 mW for
 ``u_fair``, as in the table. The top's worst drop added to the worse
-partition's gives at most 1.63 + 0.46 = 2.09 % (VDD) against 3 %. Every
+partition's gives at most 1.64 + 0.46 = 2.10 % (VDD) and 1.63 + 0.47 =
+2.10 % (VSS) against 3 %. Every
 power figure takes the specification's estimates of 3.5 mW per SRAM and
 1.5 mW for the register file, and is an estimate.
 
@@ -545,35 +546,48 @@ Changes in release 1.1
 
 Release 1.1 changes ``afd_port`` only, by a functional ECO of release
 1.0's routed layout (interface document, section "Epoch rule": the
-scrubbers claim a write cycle after 63 busy cycles). For a chip that has
-already placed release 1.0:
+scrubbers claim a write cycle after 63 busy cycles), followed by an area
+recovery on the patched layout. For a chip that has already placed release
+1.0:
 
 - ``afd_top``'s own database is release 1.0's: netlist, placement, clock
   tree, pins and outline are unchanged, and so are ``afd_fair``, the top's
   budgets, SDC files and pin table.
 - ``afd_port``'s budgets keep their values. Their reference, the mean
-  register latency of the partition, is 0.6 to 0.9 ps later (section
+  register latency of the partition, is 0.7 to 1.1 ps later (section
   "Partition budgets"), so its SDC files name another reference register,
-  and the internal latency of each copy is up to 1.0 ps longer at SS
+  and the internal latency of each copy is up to 1.1 ps longer at SS
   (section "Clock latency").
 - ``afd_port`` keeps its outline, its 307 pins with their shapes and order,
-  and every released cell in its place. The patch removed 518 cells and
-  added 1,297, 24 of them flops (the scrubbers' wait counts) on the
-  existing clock leaves; no released cell was moved or resized.
+  and every released cell that it keeps in its place. The patch removed
+  518 cells and added 1,297, 24 of them flops (the scrubbers' wait counts)
+  on the existing clock leaves. The recovery then removed 329 buffers that
+  timing no longer needed, 226 of them released, and gave 1,312 cells a
+  smaller size in place, 1,093 of them released. No cell was moved, and
+  the clock tree is unchanged but for the 24 new flops. Routed utilization
+  is 54.94 % (release 1.0: 54.74 %).
 - The LEF abstract of ``afd_port`` changed in its obstructions only: the
   interior of M2 to M6 and the implant layers follow the new cells and
-  wires. Within 1 um of the edges, where the top lands on the pins, M5 lost
-  8 exact shapes and one M5 shape near the south edge grew by 0.048 um, V4
-  lost 4 cuts, and the merged M4 obstructions along the edges were redrawn.
-  The top's routing was checked against the new abstract with the router's
-  rule check and gives no marker.
-- The Liberty views of ``afd_port`` at SS, TT and FF were written again.
-  Arcs moved by at most 9 ps: at SS ``scan_out[3]``'s clock-to-output is
-  8.5 ps shorter and ``in_epoch`` needs up to 6 ps less setup; at FF the
-  ``in_epoch`` hold requirement grew by up to 2.5 ps.
+  wires. Within 1 um of the edges, where the top lands on the pins, 21 of
+  release 1.0's 194 exact M5 shapes gave way to 21 others, V4 lost 6 of
+  its 193 cuts and gained 3, and the M2 to M4 and M6 obstructions along
+  the edges were redrawn; the nets on the pins kept their wires. The top's routing was checked against the new abstract with
+  the router's rule check and gives no marker.
+- The Liberty views of ``afd_port`` at SS, TT and FF were written again,
+  and moved more than the patch alone moved them, since the recovery
+  changed cells on the port paths. At SS the clock-to-output of some
+  outputs is up to 38 ps shorter (``cfg_rdata[11]``, ``out_handle[3]``) and
+  setup requirements are up to 33 ps smaller (``scan_in[0]``); hold
+  requirements grew by up to 31 ps at SS and 14 ps at FF (``scan_in[0]``),
+  and by up to 13 ps at FF at the data inputs (``in_valid``,
+  ``in_random``, ``fs_share``). Each figure compares the first table value
+  of an arc with release 1.0's (``scripts/compare_views.py``). The top's
+  hold margin by these views is still +3.9 ps, on the top's own descriptor
+  input path.
 - The GDS, routed netlist and SPEF of ``afd_port`` and the assembled GDS
   of ``afd_top`` are new.
 - Each new flop sits in the scan chain just ahead of the first pointer
   flop of its way's scrubber. All 24 fall in the partition's chain 3, which
   grows from 773 to 797 flops and keeps its polarity, so the top's chains
-  2, 4, 12 and 14 grow by 24 each (section "Scan").
+  2, 4, 12 and 14 grow by 24 each (section "Scan"). The recovery changed
+  no chain.

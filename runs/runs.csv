@@ -84,3 +84,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff at 05f2b5a; SIGNOFF PASS; record check equal to run 025's figures
 027,2026-12-21,afd_top_eco,signoff,+45.3,0,+3.9,0,0,2070.7,clean make signoff at 05f2b5a; SIGNOFF PASS; record check equal to run 025's figures; flat hold FF +4.1
 027,2026-12-21,afd_top_eco,drc,,,,,0,,DRC seeds 1-4 on release 1.1's top (run 025's build) cover 40.9% of 650 tiles; no marker
+028,2026-12-21,afd_port_eco,eco_recovery_try,+4.0,0,+13.0,,0,2576.4,first version of the recovery step at a setup floor of 10 ps; routed; repair buffers judged against the start only; scan enable tree not judged; not kept
+028,2026-12-21,afd_port_eco,eco_recovery_try,+6.3,0,+11.8,,0,2575.8,setup floor 20 ps with nets on scan pins and partition pins held; sign-off electrical failed on 267 scan enable pins over 320 ps; not kept
+028,2026-12-21,afd_port_eco,eco_recovery,+6.7,0,+12.8,,0,2576.3,the ECO stage's recovery step at 44df956: 130 hold and 199 repair buffers removed and 1450 cells made smaller; 2936 nets routed again; utilization 54.94%
+028,2026-12-21,afd_port_eco,signoff,+10.3,0,+8.5,0,0,2576.3,clean make signoff --record at 44df956; SIGNOFF PASS; frozen 1194 added 744 removed 1093 resized 0 moved 4702 nets rerouted; utilization 54.94% (floorplan check PASS)
+028,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff --record at 44df956; SIGNOFF PASS; release 1.0's layout
+028,2026-12-21,afd_top_eco,signoff,+49.8,0,+3.9,0,0,2070.7,clean make signoff --record at 44df956; SIGNOFF PASS; frozen against release 1.0's top all 0; flat setup SS +7.4 and hold FF +4.1; every own check passes
+028,2026-12-21,afd_port_eco,drc,,,,,0,,DRC seeds 1-6 on release 1.1 with recovery (run 028 build) cover 60.7% of 117 tiles; no marker
