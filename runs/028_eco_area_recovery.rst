@@ -49,8 +49,10 @@ eco-recovery`` now measures on the patch step's ``patched.odb``.
 What changed since run 026, and why
 -----------------------------------
 
-Each item below was met while building the stage, on the layout of run
-027's build; the figures are from the stage's own logs and reports.
+Each item below was met while building the stage, on release 1.1's
+patched layout as the working build held it from run 026 (its route DEF
+is run 025's, byte for byte); the figures are from the step's own logs and
+reports in that build, which were not kept.
 
 - *Repair's buffers.* Run 026 removed hold buffers only. Timing repair's
   own buffers (``rebuffer*``) are the largest reserve left: about 200 of
@@ -97,7 +99,9 @@ Each item below was met while building the stage, on the layout of run
   and the repair after it, and none is over 320 ps after routing.
 
 The recovery's own measure of each setting, before routing, from
-``make eco-recovery`` on the patched layout of this run's build:
+``make eco-recovery`` in the working build at commit ``44df956``, whose
+patched layout (``patched.def``) is the clean run's below and run 025's
+routed patch, byte for byte (SHA-256 ``b376bf01...``):
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +154,8 @@ the working build at ``44df956``, then the sign-off command's ``frozen``,
 ``placement``, ``routing``, ``equiv``, ``slack``, ``electrical`` and
 ``clocks`` on ``afd_port_eco``, and ``slack`` on ``afd_top_eco``, each with
 an ``--out`` of its own: all passed, with the figures of the clean run
-below. The stage's own log:
+below; the working build's final DEF of the patched partition is the clean
+run's, byte for byte (SHA-256 ``874ddfdc...``). The stage's own log:
 
 .. code-block:: text
 
