@@ -392,13 +392,15 @@ sign-off command's deck with six draws of 36 windows on the patched and
 recovered partition: 71 of its 117 tiles (60.7 %) seen, no marker
 (``runs/excerpts/028_drc_coverage_afd_port_eco.txt``). The recovery's
 changes lie across the whole partition, so the share of them that the deck
-saw is that share of the die.
+saw is that share of the die. ``make drc-seeds LEVEL=afd_top_eco SEEDS="1
+2"`` on the top, which streams the new partition, saw 186 of its 650 tiles
+(28.6 %), no marker (``runs/excerpts/028_drc_coverage_afd_top_eco.txt``).
 
 What was not run
 ----------------
 
-- The DRC deck saw 71 of ``afd_port``'s 117 tiles over six seeds and 130
-  of the top's 650 windows in its sign-off runs; the other tiles of the new
-  layouts were not checked.
+- The DRC deck saw 71 of ``afd_port``'s 117 tiles over six seeds and 186
+  of the top's 650 over two; the other tiles of the new layouts were not
+  checked.
 - No other hold floor than 15 ps was tried, and the recovery was not tried
   on the ``cut`` patches of run 025.

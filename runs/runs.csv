@@ -91,3 +91,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-21,afd_fair,signoff,+25.6,0,+13.4,0,0,2835.5,clean make signoff --record at 44df956; SIGNOFF PASS; release 1.0's layout
 028,2026-12-21,afd_top_eco,signoff,+49.8,0,+3.9,0,0,2070.7,clean make signoff --record at 44df956; SIGNOFF PASS; frozen against release 1.0's top all 0; flat setup SS +7.4 and hold FF +4.1; every own check passes
 028,2026-12-21,afd_port_eco,drc,,,,,0,,DRC seeds 1-6 on release 1.1 with recovery (run 028 build) cover 60.7% of 117 tiles; no marker
+028,2026-12-21,afd_top_eco,drc,,,,,0,,DRC seeds 1-2 on release 1.1 with recovery (run 028 build) cover 28.6% of 650 tiles; no marker
