@@ -14,7 +14,6 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/views.mk
--include flow/eco.mk
 include flow/gate.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
@@ -35,7 +34,7 @@ $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/$(level).v
 # SIGN-OFF
 bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*_lp.toml --only lock,design,bench
 
 # The early check takes the placed layout once there is one, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
@@ -43,7 +42,7 @@ early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1)
 early: $(addprefix early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/synth/$(level).v))
 $(addprefix early-,$(LEVELS)): early-%:
-	signoff run signoff/$*.toml --early $(call early_input,$*)
+	signoff run signoff/$*_lp.toml --early $(call early_input,$*)
 
 # PLACED NETLIST
 # The netlist of the placed database, and a copy without the scan outputs for the equivalence check.
@@ -57,11 +56,10 @@ build/%/place.v build/%/place.compare.v: build/%/place.odb flow/common/netlist.t
 include ci.mk
 
 # FULL SIGN-OFF
-# Release 1.0's levels from their RTL to GDS, the ECO of release 1.1 on them, and then the sign-off command on
-# each level of 1.1, partitions first, one run at a time, and beside them the project's own checks, which read
-# only the built layouts of 1.1 (the ECO's tree). A failing item stops nothing here: each result is kept, and
-# the target fails at the end if any did.
-SIGNOFF_LEVELS = afd_port_eco afd_fair afd_top_eco
+# Release 1.2: every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run
+# at a time, and beside them the project's own checks, which read only the built layouts. A failing item stops
+# nothing here: each result is kept, and the target fails at the end if any did.
+SIGNOFF_LEVELS = afd_port_lp afd_fair_lp afd_top_lp
 # --record renews runs/signoff.csv, and --release holds each level to the release bars and compares its figures
 # with that record, so the two take runs of their own.
 SIGNOFF_FLAGS ?=
@@ -70,17 +68,16 @@ OWN_CHECKS = $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-targets-,
 OWN_LOG = $(BUILD)/checks/own_checks.log
 
 # The top's synthesis reads the partitions' slow views once they exist, so the partitions are built by a make of
-# their own first. Otherwise the top would be synthesized without them here and again by the next make. The ECO
-# builds release 1.0's top as its start; release 1.0's own hand-off is not built here (make views).
+# their own first. Otherwise the top would be synthesized without them here and again by the next make.
 .PHONY: signoff
 signoff:
 	$(MAKE) pnr-afd_port pnr-afd_fair
-	$(MAKE) eco
+	$(MAKE) gds-afd_top export views
 	@mkdir -p $(dir $(OWN_LOG))
 	@status=0; \
 	( own=0; \
 	  for check in $(OWN_CHECKS); do \
-	    $(ECO_TREE_MAKE) $$check || { echo "own check $$check failed"; own=1; }; \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; own=1; }; \
 	  done; \
 	  exit $$own ) > $(OWN_LOG) 2>&1 & own_pid=$$!; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -89,3 +86,21 @@ signoff:
 	wait $$own_pid || status=1; \
 	cat $(OWN_LOG); \
 	exit $$status
+
+# EARLIER RELEASES
+# Each earlier release is built from its own commit, never from the mainline: the commit's tree is exported by git
+# into build/release/NAME and built there by its own make, with its own build folder. RELEASE_GOALS names what to
+# make there (default: its full sign-off). Release 1.1 is release 1.0's layouts with the functional ECO of
+# afd_port, which its own make applies.
+RELEASE_COMMIT_1.0 = 3718abbeca871612cebdb961514d5b1eabd9181d
+RELEASE_COMMIT_1.1 = 44df9560ecf40e69c1ab209c3ea253375bc6d66d
+RELEASE_GOALS ?= signoff
+RELEASES = 1.0 1.1
+
+.PHONY: $(addprefix release-,$(RELEASES))
+$(addprefix release-,$(RELEASES)): release-%:
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} || { echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
+	rm -rf build/release/$*
+	mkdir -p build/release/$*/build
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C build/release/$*
+	$(MAKE) -C build/release/$* THREADS=$(THREADS) $(RELEASE_GOALS)

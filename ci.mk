@@ -5,8 +5,8 @@ CI_DIR := build/ci
 CI_JOBS ?= 6
 CI_EQUIV_BUDGET_S ?= 900
 
-# Mutants and coverage join the bench checks of release 1.1's top, whose draw spans every module of the design.
-# The other bench steps keep to the bench itself.
+# Mutants and coverage join the bench checks of the top, whose draw spans every module of the design. The other
+# bench steps keep to the bench itself.
 CI_MUTANTS ?= 1
 comma := ,
 ci_checks = lock,design,bench$(if $(and $(filter 1,$(CI_MUTANTS)),$(filter afd_top,$(1))),$(comma)coverage$(comma)mutants)
@@ -37,13 +37,8 @@ $(foreach level,$(LEVELS),$(eval $(call ci_step,synth-$(level),,$$(MAKE) --no-pr
 $(eval $(call ci_step,place-afd_port,synth-afd_port,$$(MAKE) --no-print-directory place-afd_port))
 
 # BENCH
-# Release 1.0's levels keep their benches. Release 1.1's patched sources are copied first, and its top's bench
-# run carries the mutants and coverage.
 $(foreach level,$(LEVELS),$(eval $(call ci_step,bench-$(level),, \
-  signoff run signoff/$(level).toml --only lock$$(comma)design$$(comma)bench --out $(CI_DIR)/bench-$(level) -j $$(THREADS))))
-$(eval $(call ci_step,eco-sources,,$$(MAKE) --no-print-directory eco-sources))
-$(foreach level,afd_port afd_top,$(eval $(call ci_step,bench-$(level)_eco,eco-sources, \
-  signoff run signoff/$(level)_eco.toml --only $$(call ci_checks,$(level)) --out $(CI_DIR)/bench-$(level)_eco -j $$(THREADS))))
+  signoff run signoff/$(level)_lp.toml --only $$(call ci_checks,$(level)) --out $(CI_DIR)/bench-$(level) -j $$(THREADS))))
 
 # PLACEMENT GATE AND EQUIVALENCE
 # These steps run one after another, because each of their makes checks the stamps of the partition's stages,
@@ -56,9 +51,9 @@ $(eval $(call ci_step,equiv-place-afd_port,place-afd_port, \
 # EARLY SIGN-OFF
 # The placed partition is judged on its DEF, and the levels that CI does not place on their netlists.
 $(eval $(call ci_step,early-afd_port,place-afd_port, \
-  signoff run signoff/afd_port.toml --early build/afd_port/place.def --out $(CI_DIR)/early-afd_port -j $$(THREADS)))
+  signoff run signoff/afd_port_lp.toml --early build/afd_port/place.def --out $(CI_DIR)/early-afd_port -j $$(THREADS)))
 $(foreach level,afd_fair afd_top,$(eval $(call ci_step,early-$(level),synth-$(level), \
-  signoff run signoff/$(level).toml --early build/$(level)/synth/$(level).v --out $(CI_DIR)/early-$(level) -j $$(THREADS))))
+  signoff run signoff/$(level)_lp.toml --early build/$(level)/synth/$(level).v --out $(CI_DIR)/early-$(level) -j $$(THREADS))))
 
 # FLOORPLAN CHECK
 # The target comes from the project's own checks; without it the step fails.

@@ -8,7 +8,7 @@ BUILD ?= build
 PNR_PARTITIONS := afd_port afd_fair
 PNR_LEVELS := $(PNR_PARTITIONS) afd_top
 PNR_CORNERS := SS TT FF
-FLOW_COMMON := $(filter-out $(addprefix flow/common/,abstract.tcl picture.tcl export.tcl eco_slack.tcl eco_recover.tcl),$(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(filter-out $(addprefix flow/common/,abstract.tcl picture.tcl export.tcl),$(wildcard flow/common/*.tcl))
 # Scripts that only the top or only the partitions source stay out of the
 # other level's inputs.
 FLOW_TOP_ONLY := $(filter flow/common/top_%.tcl,$(FLOW_COMMON))

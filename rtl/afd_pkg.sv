@@ -26,6 +26,7 @@ package afd_pkg;
   localparam int COUNTER_BITS = 24;
   localparam int SET_BITS = 8;
   localparam int STALE_LAG = 24;                      // lag at which a way is stale
+  localparam int SCRUB_WAIT = 63;                     // busy cycles before a scrubber claims a write
   localparam int WORD_TAG_LSB = 0;
   localparam int WORD_COUNTER_LSB = 27;
   localparam int WORD_EPOCH_LSB = 51;

@@ -129,9 +129,11 @@ module afd_port
   logic [WAYS-1:0]         scrub_read;
   logic [WAYS-1:0]         scrub_write;
   logic [SET_BITS-1:0]     scrub_position [WAYS];
+  logic [WAYS-1:0]         scrub_claim;
   logic                    post_pending;
   logic                    post_done;
   logic                    post_any;
+  logic [WAYS-1:0]         post_write;
   logic [WAYS-1:0]         idle;
   logic [63:0]             read_data [WAYS];
 
@@ -153,9 +155,11 @@ module afd_port
     .scrub_read       (scrub_read),
     .scrub_write      (scrub_write),
     .scrub_set        (scrub_position),
+    .scrub_claim      (scrub_claim),
     .post_pending     (post_pending),
     .post_done        (post_done),
     .post_any         (post_any),
+    .post_write       (post_write),
     .idle             (idle),
     .read_data        (read_data)
   );
@@ -205,6 +209,7 @@ module afd_port
     .flight_tag       (flight_tag),
     .flight_new       (flight_new),
     .flight_invalidate(flight_invalidate),
+    .flight_claimed   (scrub_claim),
     .s3_valid         (s3_valid),
     .s3_touch         (s3_touch),
     .s3_protocol_error(s3_protocol_error),
@@ -290,6 +295,7 @@ module afd_port
       .reset      (reset),
       .active     (sweep_done),
       .idle       (idle[way]),
+      .posted     (post_write[way]),
       .epoch      (epoch),
       .read_data  (read_data[way]),
       .s2_touch   (s2_touch),
@@ -301,6 +307,7 @@ module afd_port
       .post_any   (post_any),
       .scrub_read (scrub_read[way]),
       .scrub_write(scrub_write[way]),
+      .claim      (scrub_claim[way]),
       .position   (scrub_position[way])
     );
   end

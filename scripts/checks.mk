@@ -52,12 +52,11 @@ check-cases:
 # On a die of more than 36 windows the sign-off command's deck checks a sample, and each seed draws another.
 # make drc-seeds LEVEL=afd_top SEEDS="1 2 3" runs the command's drc once for each seed, each into a folder of
 # its own, skips a seed whose report is already there, and tabulates the windows seen so far. LEVEL names the
-# sign-off configuration; DRC_DEF is the layout that it checks, for release 1.1's afd_port_eco
-# build/eco/tree/afd_port/final.def, and DRC_CELLS may name a patch's cell list (build/eco/tree/afd_port/eco_cells.txt)
-# to count its added cells in the tiles seen.
+# sign-off configuration (afd_port_lp); DRC_DEF is the layout that it checks, by default that of the level that
+# the configuration names, and DRC_CELLS may name a list of cells to count in the tiles seen.
 DRC_DIR := $(BUILD)/drc
 SEEDS ?= 1
-DRC_DEF ?= $(BUILD)/$(LEVEL)/final.def
+DRC_DEF ?= $(BUILD)/$(LEVEL:_lp=)/final.def
 .PHONY: drc-seeds
 drc-seeds:
 	@test -n "$(LEVEL)" || { echo "drc-seeds needs LEVEL"; exit 1; }

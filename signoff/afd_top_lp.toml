@@ -1,20 +1,10 @@
-include = "signoff/afd_top.limits.toml"
-design = "build/eco/src/design.json"
+include = "signoff/afd_top_lp.limits.toml"
+design = "design.json"
 
 [files]
 synth = "build/afd_top/synth/afd_top.v"
-def = "build/eco/tree/afd_top/final.def"
-gds = "build/eco/tree/afd_top/final.gds"
-
-# RELEASE 1.1
-# The top is release 1.0's routed database as built. Only its GDS is new,
-# since it streams the patched afd_port, which keeps its pins, outline and
-# abstract. The start is release 1.0's top database, written from its DEF
-# in the revision that this command reads (make eco), since the DEF itself
-# has the same content as release 1.1's and is refused as a start.
-[frozen]
-start = "build/eco/top_start/afd_top.odb"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+def = "build/afd_top/final.def"
+gds = "build/afd_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,24 +17,25 @@ sdc = ["constraints/afd_top.shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/src/tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "afd_port"
-lef = "build/eco/tree/afd_port/views/afd_port.lef"
-gds = "build/eco/tree/afd_port/final.gds"
-lib = { slow = "build/eco/tree/afd_port/views/afd_port_SS.lib", typical = "build/eco/tree/afd_port/views/afd_port_TT.lib", fast = "build/eco/tree/afd_port/views/afd_port_FF.lib" }
-report = "build/signoff/afd_port_eco/report.json"
+lef = "build/afd_port/views/afd_port.lef"
+gds = "build/afd_port/final.gds"
+lib = { slow = "build/afd_port/views/afd_port_SS.lib", typical = "build/afd_port/views/afd_port_TT.lib", fast = "build/afd_port/views/afd_port_FF.lib" }
+report = "build/signoff/afd_port_lp/report.json"
 
 [[macro]]
 name = "afd_fair"
 lef = "build/afd_fair/views/afd_fair.lef"
 gds = "build/afd_fair/final.gds"
 lib = { slow = "build/afd_fair/views/afd_fair_SS.lib", typical = "build/afd_fair/views/afd_fair_TT.lib", fast = "build/afd_fair/views/afd_fair_FF.lib" }
+report = "build/signoff/afd_fair_lp/report.json"
 
 # CROSSINGS
 [[crossing]]
