@@ -6,8 +6,6 @@ PNR_EXE ?= laypnr
 PNR = $(PNR_EXE) -exit
 # Procedures around the layout tool's own commands, sourced by the flow's stage scripts
 PNR_PROCS = tools/route_repair.tcl
-# Detailed routing that gives room to pins without access, for the ECO's area recovery
-PNR_ACCESS_PROCS = tools/route_access.tcl
 THREADS ?= 4
 
 SYNTH_VERSION := $(shell $(SYNTH) --version)
