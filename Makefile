@@ -90,11 +90,13 @@ signoff:
 # EARLIER RELEASES
 # Each earlier release is built from its own commit, never from the mainline: the commit's tree is exported by git
 # into build/release/NAME and built there by its own make, with its own build folder. RELEASE_GOALS names what to
-# make there (default: its full sign-off). Release 1.1 is release 1.0's layouts with the functional ECO of
-# afd_port, which its own make applies.
+# make there (default: its full sign-off), and RELEASE_SIGNOFF the configurations that the sign-off command then
+# judges there, one run each (make release-1.1 RELEASE_GOALS=eco RELEASE_SIGNOFF=afd_port_eco). Release 1.1 is
+# release 1.0's layouts with the functional ECO of afd_port, which its own make applies.
 RELEASE_COMMIT_1.0 = 3718abbeca871612cebdb961514d5b1eabd9181d
 RELEASE_COMMIT_1.1 = 44df9560ecf40e69c1ab209c3ea253375bc6d66d
 RELEASE_GOALS ?= signoff
+RELEASE_SIGNOFF ?=
 RELEASES = 1.0 1.1
 
 .PHONY: $(addprefix release-,$(RELEASES))
@@ -104,3 +106,6 @@ $(addprefix release-,$(RELEASES)): release-%:
 	mkdir -p build/release/$*/build
 	git archive $(RELEASE_COMMIT_$*) | tar -x -C build/release/$*
 	$(MAKE) -C build/release/$* THREADS=$(THREADS) $(RELEASE_GOALS)
+	@status=0; for level in $(RELEASE_SIGNOFF); do \
+	  ( cd build/release/$* && signoff run signoff/$$level.toml -j $(THREADS) ) || status=1; \
+	done; exit $$status
