@@ -18,6 +18,7 @@ include flow/gate.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/levels.mk
+-include scripts/power.mk
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, never for a date alone. The stamp
