@@ -32,7 +32,11 @@ set_input_delay {*}$core_edge -max $input_late [get_ports rst_n]
 set_input_delay {*}$core_edge -min -40 [get_ports rst_n]
 
 # scan chains
-set_input_delay {*}$core_edge -max $input_late [get_ports {scan_in*}]
+# The top's scan inputs reach its south-edge pins 300 ps after the edge and cross the die to this partition. The
+# top's routed layout needed 462.3 ps on scan_in[1] at SS, over 0.55 of the period, so the scan inputs leave the top
+# 0.58 of it, as the port partition's do.
+set scan_input_late [expr {0.58 * $period}]
+set_input_delay {*}$core_edge -max $scan_input_late [get_ports {scan_in*}]
 set_input_delay {*}$core_edge -min -40 [get_ports {scan_in*}]
 set_output_delay {*}$core_edge -max $output_late [get_ports {scan_out*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out*}]
