@@ -69,11 +69,12 @@ foreach {inst level} $partitions {
 
 # CONSTRAINTS
 # The top's functional constraints as written for the hand-off at this
-# corner, with the partitions' SRAM derate, which their own constraints
-# carry. The project's file would take the port budgets' reference from the
-# mean of every register here, the partitions' included, where the top's
-# own timing takes it from the top's registers; the hand-off file names the
-# reference pin that the top's own session chose.
+# corner, with the derates of the partitions' SRAM and register file, which
+# their own constraints carry. The project's file would take the port
+# budgets' reference from the mean of every register here, the partitions'
+# included, where the top's own timing takes it from the top's registers;
+# the hand-off file names the reference pin that the top's own session
+# chose.
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC_DIR)/afd_top.func.$corner.sdc]
 set_propagated_clock [all_clocks]
@@ -81,6 +82,10 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 # Late side of the same SRAM derate.
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The register file in u_fair has one Liberty view too, and its own constraints derate it likewise.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+# Late side of the register-file derate.
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # SLACK
 set summary [open $report_dir/summary.tsv w]
