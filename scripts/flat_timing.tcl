@@ -96,8 +96,9 @@ puts $summary "setup_slack\t$corner\t[format %.1f $setup]"
 puts $summary "hold_slack\t$corner\t[format %.1f $hold]"
 puts [format "Flat %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
 foreach {side label} {max setup min hold} {
-  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
-  puts [format "Worst %s %s: %s -> %s" $label $corner [get_full_name [get_property $worst startpoint]] \
+  set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  puts [format "Worst %s %s: %.1f ps, %s -> %s" $label $corner [expr {[$worst slack] * 1e12}] \
+    [get_full_name [get_property $worst startpoint]] \
     [get_full_name [get_property $worst endpoint]]]
 }
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
