@@ -667,8 +667,11 @@ budget check holds each share to what the top's routed layout needs (runs
    * - ``afd_port`` ``out_*``, scan outputs
      - 0.55 T (462 ps)
      - -80 ps for ``out_*``, 0 for scan
-   * - ``afd_fair`` inputs
+   * - ``afd_fair`` inputs other than scan
      - 0.55 T
+     - -40 ps
+   * - ``afd_fair`` scan inputs
+     - 0.58 T (487 ps)
      - -40 ps
    * - ``afd_fair`` ``fs_*``
      - 0.55 T
