@@ -88,6 +88,7 @@ module afd_port
   afd_port_intake u_intake (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .sweep_done       (sweep_done),
     .in_valid         (in_valid),
     .in_tuple         (in_tuple),
@@ -188,6 +189,7 @@ module afd_port
   afd_port_lookup u_lookup (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .s2_valid         (s2_valid),
     .s2_touch         (s2_touch),
     .s2_protocol_error(s2_protocol_error),
@@ -325,6 +327,7 @@ module afd_port
   afd_port_divider u_divider (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .s4_valid          (s4_valid),
     .s4_candidate      (s4_candidate),
     .s4_protocol_error (s4_protocol_error),

@@ -4,6 +4,7 @@ module afd_port_divider
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    s4_valid,
   input  logic                    s4_candidate,
@@ -108,13 +109,27 @@ module afd_port_divider
       end
     end
 
+    // The operands, quotient and draw are read only for a candidate, so they
+    // load only for one.
+    logic data_clk;
+
+    afd_clock_gate u_data_gate (
+      .clk      (clk),
+      .enable   (candidate[stage]),
+      .scan_en  (scan_en),
+      .gated_clk(data_clk)
+    );
+
     always_ff @(posedge clk) begin
+      queue[stage+1] <= queue[stage];
+      handle[stage+1] <= handle[stage];
+    end
+
+    always_ff @(posedge data_clk) begin
       remainder[stage+1] <= next_remainder;
       divisor[stage+1] <= divisor[stage];
       quotient[stage+1] <= {quotient[stage][QUOTIENT_BITS-BITS_PER_STAGE-1:0], next_bits};
       draw[stage+1] <= draw[stage];
-      queue[stage+1] <= queue[stage];
-      handle[stage+1] <= handle[stage];
     end
   end
 

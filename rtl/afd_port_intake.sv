@@ -4,6 +4,7 @@ module afd_port_intake
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic                   sweep_done,
 
   input  logic                   in_valid,
@@ -40,6 +41,8 @@ module afd_port_intake
 
   // STAGE 1
   // The pins load these registers directly, so reset is applied from stage 2 on.
+  // The handle loads in every cycle, because out_handle is defined in every
+  // cycle. The other fields load only with a descriptor.
   logic                   s1_valid;
   logic [TUPLE_BITS-1:0]  s1_tuple;
   logic [LENGTH_BITS-1:0] s1_length;
@@ -48,16 +51,27 @@ module afd_port_intake
   logic                   s1_sample;
   logic [RANDOM_BITS-1:0] s1_random;
   logic [EPOCH_BITS-1:0]  s1_epoch;
+  logic                   s1_clk;
+
+  afd_clock_gate u_s1_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(s1_clk)
+  );
 
   always_ff @(posedge clk) begin
     s1_valid <= in_valid;
+    s1_handle <= in_handle;
+    s1_epoch <= in_epoch;
+  end
+
+  always_ff @(posedge s1_clk) begin
     s1_tuple <= in_tuple;
     s1_length <= in_length;
     s1_queue <= in_queue;
-    s1_handle <= in_handle;
     s1_sample <= in_sample;
     s1_random <= in_random;
-    s1_epoch <= in_epoch;
   end
 
   assign epoch = s1_epoch;
@@ -102,13 +116,25 @@ module afd_port_intake
     end
   end
 
+  logic s2_clk;
+
+  afd_clock_gate u_s2_gate (
+    .clk      (clk),
+    .enable   (s1_valid),
+    .scan_en  (scan_en),
+    .gated_clk(s2_clk)
+  );
+
   always_ff @(posedge clk) begin
+    s2_handle <= s1_handle;
+  end
+
+  always_ff @(posedge s2_clk) begin
     s2_set <= set_index;
     s2_tag <= tag;
     s2_start <= start_way;
     s2_length <= s1_length;
     s2_queue <= s1_queue;
-    s2_handle <= s1_handle;
     s2_sample <= s1_sample;
     s2_random <= s1_random;
     s2_epoch <= s1_epoch;

@@ -4,6 +4,7 @@ module afd_port_lookup
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    s2_valid,
   input  logic                    s2_touch,
@@ -150,13 +151,25 @@ module afd_port_lookup
     end
   end
 
+  logic s3_clk;
+
+  afd_clock_gate u_s3_gate (
+    .clk      (clk),
+    .enable   (s2_valid),
+    .scan_en  (scan_en),
+    .gated_clk(s3_clk)
+  );
+
   always_ff @(posedge clk) begin
+    s3_handle <= s2_handle;
+  end
+
+  always_ff @(posedge s3_clk) begin
     s3_set <= s2_set;
     s3_tag <= s2_tag;
     s3_start <= s2_start;
     s3_length <= s2_length;
     s3_queue <= s2_queue;
-    s3_handle <= s2_handle;
     s3_sample <= s2_sample;
     s3_random <= s2_random;
     s3_epoch <= s2_epoch;

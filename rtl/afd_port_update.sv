@@ -141,12 +141,25 @@ module afd_port_update
     end
   end
 
+  // Rate, share and draw matter only for a hit, so they load only then.
+  logic s4_clk;
+
+  afd_clock_gate u_s4_gate (
+    .clk      (clk),
+    .enable   (hit),
+    .scan_en  (scan_en),
+    .gated_clk(s4_clk)
+  );
+
   always_ff @(posedge clk) begin
+    s4_queue <= s3_queue;
+    s4_handle <= s3_handle;
+  end
+
+  always_ff @(posedge s4_clk) begin
     s4_rate <= counter;
     s4_fair <= s3_fair;
     s4_draw <= s3_random;
-    s4_queue <= s3_queue;
-    s4_handle <= s3_handle;
   end
 
 endmodule
