@@ -319,8 +319,7 @@ module afd_port
   logic                     s12_candidate;
   logic                     s12_protocol_error;
   logic                     s12_queue_error;
-  logic [QUOTIENT_BITS-1:0] s12_quotient;
-  logic [RANDOM_BITS-1:0]   s12_draw;
+  logic                     s12_reached;
   logic [QUEUE_BITS-1:0]    s12_queue;
   logic [HANDLE_BITS-1:0]   s12_handle;
 
@@ -341,8 +340,7 @@ module afd_port
     .s12_candidate     (s12_candidate),
     .s12_protocol_error(s12_protocol_error),
     .s12_queue_error   (s12_queue_error),
-    .s12_quotient      (s12_quotient),
-    .s12_draw          (s12_draw),
+    .s12_reached       (s12_reached),
     .s12_queue         (s12_queue),
     .s12_handle        (s12_handle)
   );
@@ -361,8 +359,7 @@ module afd_port
     .s12_candidate     (s12_candidate),
     .s12_protocol_error(s12_protocol_error),
     .s12_queue_error   (s12_queue_error),
-    .s12_quotient      (s12_quotient),
-    .s12_draw          (s12_draw),
+    .s12_reached       (s12_reached),
     .s12_queue         (s12_queue),
     .s12_handle        (s12_handle),
     .s13_valid         (s13_valid),

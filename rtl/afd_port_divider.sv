@@ -1,4 +1,4 @@
-// Stages 5 to 12: restoring division of fair x 2^16 by rate, two quotient bits a stage.
+// Stages 5 to 12: restoring division of fair x 2^16 by rate, with the drop draw compared a digit a stage.
 module afd_port_divider
   import afd_pkg::*;
 (
@@ -20,8 +20,7 @@ module afd_port_divider
   output logic                    s12_candidate,  // hit with rate above fair
   output logic                    s12_protocol_error,
   output logic                    s12_queue_error,
-  output logic [QUOTIENT_BITS-1:0] s12_quotient,
-  output logic [RANDOM_BITS-1:0]  s12_draw,
+  output logic                    s12_reached,    // draw at or above the quotient
   output logic [QUEUE_BITS-1:0]   s12_queue,
   output logic [HANDLE_BITS-1:0]  s12_handle
 );
@@ -68,8 +67,9 @@ module afd_port_divider
   logic                     queue_error     [DIVIDER_STAGES+1];
   logic [COUNTER_BITS-1:0]  remainder       [DIVIDER_STAGES+1];
   logic [COUNTER_BITS-1:0]  divisor         [DIVIDER_STAGES+1];
-  logic [QUOTIENT_BITS-1:0] quotient        [DIVIDER_STAGES+1];
   logic [RANDOM_BITS-1:0]   draw            [DIVIDER_STAGES+1];
+  logic                     below           [DIVIDER_STAGES+1];
+  logic                     above           [DIVIDER_STAGES+1];
   logic [QUEUE_BITS-1:0]    queue           [DIVIDER_STAGES+1];
   logic [HANDLE_BITS-1:0]   handle          [DIVIDER_STAGES+1];
 
@@ -81,8 +81,9 @@ module afd_port_divider
   assign queue_error[0] = s4_queue_error;
   assign remainder[0] = s4_fair;
   assign divisor[0] = s4_rate;
-  assign quotient[0] = '0;
   assign draw[0] = s4_draw;
+  assign below[0] = 1'b0;
+  assign above[0] = 1'b0;
   assign queue[0] = s4_queue;
   assign handle[0] = s4_handle;
 
@@ -94,6 +95,18 @@ module afd_port_divider
     assign step = divide_step(remainder[stage], divisor[stage]);
     assign next_remainder = step[COUNTER_BITS+1:2];
     assign next_bits = step[1:0];
+
+    // DRAW COMPARE
+    // The draw meets the quotient a digit at a time from the top, so no stage
+    // keeps quotient bits and the compared draw digits fall away. The first
+    // digit that differs decides.
+    logic [BITS_PER_STAGE-1:0] draw_digit;
+    logic                      digit_below;
+    logic                      digit_above;
+
+    assign draw_digit = draw[stage][RANDOM_BITS-1-BITS_PER_STAGE*stage -: BITS_PER_STAGE];
+    assign digit_below = draw_digit < next_bits;
+    assign digit_above = draw_digit > next_bits;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -109,8 +122,8 @@ module afd_port_divider
       end
     end
 
-    // The operands, quotient and draw are read only for a candidate, so they
-    // load only for one.
+    // The operands, draw and flags are read only for a candidate, so they load
+    // only for one.
     logic data_clk;
 
     afd_clock_gate u_data_gate (
@@ -128,8 +141,9 @@ module afd_port_divider
     always_ff @(posedge data_clk) begin
       remainder[stage+1] <= next_remainder;
       divisor[stage+1] <= divisor[stage];
-      quotient[stage+1] <= {quotient[stage][QUOTIENT_BITS-BITS_PER_STAGE-1:0], next_bits};
       draw[stage+1] <= draw[stage];
+      below[stage+1] <= below[stage] | (~above[stage] & digit_below);
+      above[stage+1] <= above[stage] | (~below[stage] & digit_above);
     end
   end
 
@@ -137,8 +151,7 @@ module afd_port_divider
   assign s12_candidate = candidate[DIVIDER_STAGES];
   assign s12_protocol_error = protocol_error[DIVIDER_STAGES];
   assign s12_queue_error = queue_error[DIVIDER_STAGES];
-  assign s12_quotient = quotient[DIVIDER_STAGES];
-  assign s12_draw = draw[DIVIDER_STAGES];
+  assign s12_reached = ~below[DIVIDER_STAGES];
   assign s12_queue = queue[DIVIDER_STAGES];
   assign s12_handle = handle[DIVIDER_STAGES];
 

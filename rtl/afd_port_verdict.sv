@@ -9,8 +9,7 @@ module afd_port_verdict
   input  logic                     s12_candidate,
   input  logic                     s12_protocol_error,
   input  logic                     s12_queue_error,
-  input  logic [QUOTIENT_BITS-1:0] s12_quotient,
-  input  logic [RANDOM_BITS-1:0]   s12_draw,
+  input  logic                     s12_reached,
   input  logic [QUEUE_BITS-1:0]    s12_queue,
   input  logic [HANDLE_BITS-1:0]   s12_handle,
 
@@ -36,7 +35,7 @@ module afd_port_verdict
       s13_queue_error <= 1'b0;
     end else begin
       s13_valid <= s12_valid;
-      s13_drop <= s12_candidate & (s12_draw >= s12_quotient);
+      s13_drop <= s12_candidate & s12_reached;
       s13_protocol_error <= s12_protocol_error;
       s13_queue_error <= s12_queue_error;
     end
