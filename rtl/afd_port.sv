@@ -59,6 +59,7 @@ module afd_port
   afd_port_sweep u_sweep (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .sweep_write(sweep_write),
     .sweep_set  (sweep_set),
     .sweep_done (sweep_done)
@@ -404,6 +405,7 @@ module afd_port
   afd_port_config u_config (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -4,6 +4,7 @@ module afd_port_config
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   input  logic                  cfg_req,
   input  logic                  cfg_write,
@@ -24,9 +25,20 @@ module afd_port_config
   logic        request;
   logic        write;
   logic [11:0] address;
+  logic        bus_clk;
+
+  afd_clock_gate u_bus_gate (
+    .clk      (clk),
+    .enable   (cfg_req),
+    .scan_en  (scan_en),
+    .gated_clk(bus_clk)
+  );
 
   always_ff @(posedge clk) begin
     request <= cfg_req;
+  end
+
+  always_ff @(posedge bus_clk) begin
     write <= cfg_write;
     address <= cfg_addr;
   end
@@ -65,12 +77,32 @@ module afd_port_config
   end
 
   // RESPONSE
+  // The read data changes only in the cycle after a request, to its value,
+  // and in the cycle after that, back to 0.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = reset | request | cfg_ack;
+
+  afd_clock_gate u_response_gate (
+    .clk      (clk),
+    .enable   (response_enable),
+    .scan_en  (scan_en),
+    .gated_clk(response_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= request;
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (reset) begin
+      cfg_rdata <= '0;
+    end else begin
       cfg_rdata <= (request & ~write) ? read_value : '0;
     end
   end

@@ -30,9 +30,20 @@ module afd_port_queues
   logic                  broadcast_valid;
   logic [QUEUE_BITS-1:0] broadcast_queue;
   logic [SHARE_BITS-1:0] broadcast_share;
+  logic                  broadcast_clk;
+
+  afd_clock_gate u_broadcast_gate (
+    .clk      (clk),
+    .enable   (fs_valid),
+    .scan_en  (scan_en),
+    .gated_clk(broadcast_clk)
+  );
 
   always_ff @(posedge clk) begin
     broadcast_valid <= fs_valid;
+  end
+
+  always_ff @(posedge broadcast_clk) begin
     broadcast_queue <= fs_queue;
     broadcast_share <= fs_share;
   end
