@@ -92,13 +92,13 @@ class Checker:
 
         # the flow's own outline settings
         text = self.flow_text(f"{self.level}/floorplan.tcl")
-        match = re.search(r'partition_outline\s+([\d.]+)\s+([\d.]+)', text)
+        match = re.search(r'released_outline\s+([\d.]+)\s+([\d.]+)', text)
         if not match:
-            self.report.item(False, 'outline_settings', 'missing', 'partition_outline')
+            self.report.item(False, 'outline_settings', 'missing', 'released_outline')
         else:
-            wanted, ratio = float(match.group(1)), float(match.group(2))
-            ok = abs(wanted - 0.54) < 1e-9 and abs(ratio - target) < 1e-9
-            self.report.item(ok, 'outline_settings', f"{wanted}/{ratio}", f"0.54/{target}")
+            die_w, die_h = float(match.group(1)), float(match.group(2))
+            ok = abs(die_w / die_h - target) <= ASPECT_TOLERANCE * target
+            self.report.item(ok, 'outline_settings', f"{die_w}x{die_h}", f"aspect_{target}")
 
     # MACROS
     def macro_list(self, master):

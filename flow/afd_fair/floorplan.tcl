@@ -12,10 +12,7 @@ link_design afd_fair
 scan_swap_flops
 
 # OUTLINE
-# Port buffers, the clock tree, timing repair and hold buffers took the cell
-# area from 2,599.8 um2 after the scan swap to 2,825.0 um2 routed (run 013).
-set cell_growth 1.087
-lassign [partition_outline 0.54 2.0 $cell_growth] die core
+lassign [released_outline 109.728 54.880] die core
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 partition_tracks
 

@@ -13,10 +13,7 @@ link_design afd_port
 scan_swap_flops
 
 # OUTLINE
-# Port buffers, the clock tree, timing repair and hold buffers took the cell
-# area from 2,272.6 um2 after the scan swap to 2,508.2 um2 routed (run 013).
-set cell_growth 1.104
-lassign [partition_outline 0.54 1.5 $cell_growth] die core
+lassign [released_outline 123.984 82.656] die core
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 partition_tracks
 

@@ -1,7 +1,4 @@
 # PARTITION OUTLINE
-# Core from the measured area, die from the core plus the margins, then
-# snapped: width to the M5 pitch, height to the mirror-safe M6 grid, core to
-# whole sites and rows.
 set core_margin 1.08
 
 proc design_areas {} {
@@ -19,30 +16,20 @@ proc design_areas {} {
   return [list $cells $macros]
 }
 
-# The core is sized for the routed design: the netlist's cell area times the
-# level's growth through port buffers, clock tree and repairs, plus macros.
-proc partition_outline {utilization aspect growth} {
-  global core_margin site_width row_height m5_pitch
+# Each partition keeps the outline that release 1.0 sized for it, since the
+# top's floorplan, the pins and the abstracts rest on it: the core was then the
+# routed cell area at 54 % utilization, at the level's aspect ratio (run 013).
+# The core keeps the margin on every side, snapped to whole sites and rows.
+proc released_outline {die_w die_h} {
+  global core_margin site_width row_height
   lassign [design_areas] cells macros
-  set routed_cells [expr {$cells * $growth}]
-  set core_area [expr {($routed_cells + $macros) / $utilization}]
   set m $core_margin
-  # (aspect h - 2m)(h - 2m) = core area
-  set b [expr {-2.0 * $m * ($aspect + 1.0)}]
-  set c [expr {4.0 * $m * $m - $core_area}]
-  set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-  set die_w [snap_up [expr {$aspect * $height}] $m5_pitch]
-  set die_h [mirror_safe_height $height]
   set core_w [snap_down [expr {$die_w - 2.0 * $m}] $site_width]
   set core_h [snap_down [expr {$die_h - 2.0 * $m}] $row_height]
   set die [list 0 0 $die_w $die_h]
   set core [list $m $m [expr {$m + $core_w}] [expr {$m + $core_h}]]
-  set core_area_snapped [expr {$core_w * $core_h}]
-  puts [format "Outline: cells %.1f um2, growth %.3f, routed cells %.1f um2, macros %.1f um2, target core %.1f um2" \
-    $cells $growth $routed_cells $macros $core_area]
-  puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f %% now, %.1f %% once routed" \
-    $die_w $die_h $core_w $core_h [expr {100.0 * ($cells + $macros) / $core_area_snapped}] \
-    [expr {100.0 * ($routed_cells + $macros) / $core_area_snapped}]]
+  puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f %% now" \
+    $die_w $die_h $core_w $core_h $cells $macros [expr {100.0 * ($cells + $macros) / ($core_w * $core_h)}]]
   return [list $die $core]
 }
 

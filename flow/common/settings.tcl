@@ -71,15 +71,6 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# Smallest height at or above the given one that leaves origin plus height
-# at 0.032 modulo 0.064, so that a copy placed MX on the top's M6 grid keeps
-# its own tracks on that grid.
-proc mirror_safe_height {height} {
-  global m6_pitch
-  set units [expr {int(ceil(($height - 0.032) / $m6_pitch - 1e-6))}]
-  return [expr {0.032 + $units * $m6_pitch}]
-}
-
 # STAGE FILES
 proc save_stage {stage} {
   write_db $::env(BUILD_DIR)/$stage.odb
