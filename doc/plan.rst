@@ -700,6 +700,137 @@ latch is needed. ``scan_en`` drives a buffer tree and is never registered.
 Scan ports stand in the RTL at every level with their outputs tied low until
 the flow stitches them.
 
+Power
+-----
+
+Release 1.2 keeps the function, pins, outlines and timing of release 1.1
+and brings the engine's workload power from 173.5 mW to at most 156.0 mW.
+The power figure counts each partition copy with its own sign-off run and
+adds the specification's macro estimates (3.5 mW per SRAM, 1.5 mW for the
+register file) to what the macros' Liberty models draw.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (run 028, tables in ``runs/power/release_1.1.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - mW
+     - ``afd_port`` (x4)
+     - ``afd_fair``
+     - top's own cells
+     - engine
+   * - Macro estimates of the specification
+     - 14.00
+     - 1.50
+     -
+     - 57.50
+   * - Macro clock pins (Liberty)
+     - 13.37
+     - 6.54
+     -
+     - 60.02
+   * - Flops
+     - 3.90
+     - 5.34
+     - 5.13
+     - 26.07
+   * - Logic
+     - 2.67
+     - 0.49
+     - 0.61
+     - 11.78
+   * - Clock-tree buffers
+     - 1.47
+     - 1.91
+     - 1.67
+     - 9.46
+   * - Repair, hold and port buffers
+     - 1.01
+     - 1.16
+     - 3.24
+     - 8.43
+   * - Total
+     - 36.48
+     - 16.93
+     - 10.65
+     - 173.51
+
+The macros' Liberty models charge 1.345 pJ on each edge of every macro
+clock pin, whatever the enables do. The SRAMs' chip enables are high on
+98.9 % of cycles, since lookups take every second cycle and the scrubbers
+take the idle ones, so their clocks stay free. The register file's read and
+write clocks run on every cycle, but its enables are high on 25 % and 26 %
+of cycles. Of the flops that no gate holds, most change on fewer than one
+cycle in ten: 2,157 of 3,589 in ``afd_fair`` change on fewer than 1 %, and a
+port partition's pipeline data registers load on every cycle although a
+port carries one descriptor in two.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Level
+     - 1.1 (mW)
+     - 1.2 budget (mW)
+     - Measures
+   * - ``afd_port``
+     - 36.48
+     - 33.5
+     - pipeline data registers on clocks gated by the stage's valid; divider
+       compare a digit at a time; configuration, broadcast and sweep
+       registers gated by their loads
+   * - ``afd_fair``
+     - 16.93
+     - 9.0
+     - register file read and write clocks gated by their enables; one gate
+       for each depth and target entry; loop datapath stages gated by a
+       visit; settings registers gated by their writes
+   * - Top's own cells
+     - 10.65
+     - 11.0
+     - intake tuple and handle registers gated by the descriptor's valid;
+       seeds and settings gated by their writes
+   * - Engine
+     - 173.51
+     - 154.0
+     - 4 x ``afd_port`` + ``afd_fair`` + top
+
+Each partition's budget is held by its own sign-off run; the engine's by
+the top's run against the goal of 156.0 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``afd_clock_gate`` (ICGx1 with its test enable on
+``scan_en``), and a bank behind it takes its reset value through the gate's
+enable (the enable is the reset or the load). The rules that keep the gates
+out of the function and out of test:
+
+- In shift mode ``scan_en`` holds every gate open, so each chain shifts on
+  the free clock, and the scan shift run passes through every gated flop.
+- The gate's enable comes from a register on the free clock and settles
+  before the falling edge opens the gate's latch. The gate's Liberty clock
+  gating checks time it at both corners in both modes.
+- A gate adds its own delay to its bank's clock. The tree builder balances
+  the banks behind gates with the free registers, within the partitions'
+  insertion budgets and the 100 ps skew limit.
+- During reset the enable is high, so every bank behind a gate sees the
+  clock and takes its reset value, as the free registers do. The sweep
+  clears the SRAMs after reset on their free clocks.
+- The SRAMs keep free clocks. The register file's two clocks are gated by
+  its read and write enables: an edge with the enable low does nothing in
+  the macro, so the gated clocks only take away edges that change nothing.
+- The register port's crossing keeps its synchronizers on free clocks;
+  only the core-side data registers that load on a synchronized request
+  are gated by that load.
+
 Latency
 -------
 
