@@ -57,8 +57,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),floorplan,$(NETLIST_$(level)))))
-$(eval $(call stage_rules,afd_top,floorplan,$(NETLIST_afd_top) $(BLOCK_VIEWS)))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),floorplan,$(NETLIST_$(level)) flow/$(level)/pins.tcl)))
+$(eval $(call stage_rules,afd_top,floorplan,$(NETLIST_afd_top) $(BLOCK_VIEWS) flow/afd_top/pins.tcl))
 $(foreach level,$(PNR_LEVELS),$(eval $(call stage_rules,$(level),pdn,$(BUILD)/$(level)/floorplan.odb)))
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/pdn.odb $(call sdc_inputs,$(level)))))
 $(eval $(call stage_rules,afd_top,place,$(BUILD)/afd_top/pdn.odb $(call sdc_inputs,afd_top) $(BLOCK_VIEWS)))
@@ -127,3 +127,15 @@ $(foreach level,$(PNR_PARTITIONS),$(eval pnr-$(level): final-$(level) views-$(le
   $(BUILD)/$(level)/$(level)_place.png $(BUILD)/$(level)/$(level)_final.png))
 pnr-afd_top: place-afd_top $(BUILD)/afd_top/afd_top_place.png
 pnr: $(addprefix pnr-,$(PNR_LEVELS))
+
+# RELEASED PINS
+# Each level's pins keep release 1.1's places (flow/LEVEL/pins.tcl). The files are written from release 1.1's
+# layouts, which make release-1.1 RELEASE_GOALS=eco rebuilds under build/release/1.1.
+RELEASED_BUILD ?= build/release/1.1/build
+released_def_afd_port = $(RELEASED_BUILD)/eco/tree/afd_port/final.def
+released_def_afd_fair = $(RELEASED_BUILD)/afd_fair/final.def
+released_def_afd_top = $(RELEASED_BUILD)/eco/tree/afd_top/final.def
+.PHONY: released-pins
+released-pins:
+	$(foreach level,$(PNR_LEVELS),python3 scripts/released_pins.py --def $(released_def_$(level)) \
+	  --source "release 1.1's $(level) layout (commit 44df956, run 028)" --out flow/$(level)/pins.tcl &&) true

@@ -33,12 +33,9 @@ partition_taps
 
 # PINS
 # Depth lanes on the north edge; broadcast, configuration, clock, reset and
-# scan on the south edge toward the spine.
-north_pins [port_names dep*] 0.04 0.96
-south_pins [port_names fs_*] 0.14 0.44
-south_pins [concat [port_names rst_n] [port_names scan_*]] 0.44 0.49
-south_pins [port_names cfg_*] 0.52 0.96
-centre_clock_pin
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# scan on the south edge toward the spine. The pins keep release 1.1's
+# places, which the top's floorplan and routing rest on, whatever the
+# netlist, so the file sets each one.
+source flow/afd_fair/pins.tcl
 
 save_stage floorplan

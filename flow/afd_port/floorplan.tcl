@@ -74,13 +74,9 @@ partition_taps
 
 # PINS
 # All on the south edge on M5: descriptor in the west, verdict in the east,
-# broadcast and configuration between them, clock in the middle.
-south_pins [port_names in_*] 0.02 0.44
-south_pins [port_names fs_*] 0.44 0.49
-south_pins [concat [port_names rst_n] [port_names scan_*]] 0.51 0.55
-south_pins [port_names cfg_*] 0.55 0.84
-south_pins [port_names out_*] 0.86 0.98
-centre_clock_pin
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# broadcast and configuration between them, clock in the middle. The pins
+# keep release 1.1's places, which the top's floorplan and routing rest on,
+# whatever the netlist, so the file sets each one.
+source flow/afd_port/pins.tcl
 
 save_stage floorplan

@@ -97,15 +97,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # PINS
 # Descriptors west and verdicts east in the spine band, depth lanes in the
 # north channel, register port, clocks, resets and scan in the south channel.
-set spine_lo [format %.3f [expr {$port_h + 1.0}]]
-set spine_hi [format %.3f [expr {$north_y - 1.0}]]
-set channel_lo [format %.3f [expr {$port_w + 0.5}]]
-set channel_hi [format %.3f [expr {$east_x - 0.5}]]
-set_io_pin_constraint -pin_names [port_names dsc*] -region left:$spine_lo-$spine_hi
-set_io_pin_constraint -pin_names [port_names vrd*] -region right:$spine_lo-$spine_hi
-set_io_pin_constraint -pin_names [port_names dep*] -region top:$channel_lo-$channel_hi
-set_io_pin_constraint -pin_names [concat [port_names reg_*] [port_names *clk] [port_names *rst_n] \
-  [port_names scan_*]] -region bottom:$channel_lo-$channel_hi
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# The pins keep release 1.1's places and order, which the chip's floorplan
+# rests on, whatever the netlist, so the file sets each one.
+source flow/afd_top/pins.tcl
 
 save_stage floorplan
