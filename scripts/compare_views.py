@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Compare two Liberty timing views of one partition, arc by arc.
-
-For every pin, timing arc (related pin and timing type) and table (cell_rise,
-cell_fall, rise_constraint, fall_constraint), the first value of the table, at
-the smallest transition and load, is compared. Prints the arcs that moved most
-and the largest change of each table kind. Exits 1 if the two views do not
-have the same pins and arcs, or if a view has no arc that it can read.
-
-    python3 scripts/compare_views.py OLD.lib NEW.lib [--top N]
-"""
 
 import argparse
 import re
@@ -16,13 +6,22 @@ import sys
 
 TABLES = ('cell_rise', 'cell_fall', 'rise_constraint', 'fall_constraint')
 
+# Attributes that set apart timing groups of one arc. The views give each
+# clock-to-output arc a late group and an early one, told apart by an
+# sdf_cond, and a library may use min_delay_flag or when for the same.
+CONDITIONS = ('min_delay_flag', 'when', 'sdf_cond', 'mode')
+
+
+def condition_name(attributes):
+    named = [f'{name}={attributes[name]}' for name in CONDITIONS if name in attributes]
+    return ' '.join(named) or '-'
+
 
 def read_arcs(path):
     arcs = {}
     stack = []
     pin = None
-    related = None
-    kind = None
+    timing = None
     table = None
     waiting_values = False
     for number, line in enumerate(open(path), 1):
@@ -34,24 +33,26 @@ def read_arcs(path):
             if group == 'pin':
                 pin = name
             elif group == 'timing':
-                related, kind = None, None
+                timing = {'line': number, 'attributes': {}, 'tables': {}}
             elif group in TABLES:
                 table = group
                 waiting_values = False
             continue
-        if text.startswith('related_pin'):
-            related = text.split(':', 1)[1].strip(' ;"')
-        elif text.startswith('timing_type'):
-            kind = text.split(':', 1)[1].strip(' ;"')
-        elif text.startswith('values') and table:
+        attribute = re.match(r'(\w+)\s*:\s*(.*?)\s*;', text)
+        if attribute and timing is not None and stack[-1] == 'timing':
+            timing['attributes'][attribute.group(1)] = attribute.group(2).strip('"')
+        mode = re.match(r'mode\s*\(([^)]*)\)\s*;', text)
+        if mode and timing is not None and stack[-1] == 'timing':
+            timing['attributes']['mode'] = mode.group(1).replace('"', '').replace(' ', '')
+        if text.startswith('values') and table:
             waiting_values = True
             text = text[len('values'):]
         if waiting_values and table:
             first = re.search(r'"\s*([-0-9.eE+]+)', text)
             if first:
-                if pin is None or kind is None:
+                if pin is None or timing is None:
                     sys.exit(f'compare_views: {path}:{number}: a table outside a named arc')
-                arcs[(pin, related or '-', kind, table)] = float(first.group(1))
+                timing['tables'][table] = float(first.group(1))
                 waiting_values = False
         if text.endswith('}') or text == '}':
             closes = text.count('}') - text.count('{')
@@ -61,6 +62,9 @@ def read_arcs(path):
                 group = stack.pop()
                 if group in TABLES:
                     table = None
+                elif group == 'timing':
+                    add_group(arcs, path, pin, timing)
+                    timing = None
                 elif group == 'pin':
                     pin = None
     if stack:
@@ -68,6 +72,19 @@ def read_arcs(path):
     if not arcs:
         sys.exit(f'compare_views: {path}: no timing arc read')
     return arcs
+
+
+# A second group under a key already taken would hide the first, so it stops the comparison.
+def add_group(arcs, path, pin, timing):
+    attributes = timing['attributes']
+    if 'timing_type' not in attributes:
+        sys.exit(f'compare_views: {path}:{timing["line"]}: a timing group without a timing type')
+    arc = (pin, attributes.get('related_pin', '-'), attributes['timing_type'], condition_name(attributes))
+    for table, value in timing['tables'].items():
+        key = arc + (table,)
+        if key in arcs:
+            sys.exit(f'compare_views: {path}:{timing["line"]}: a second timing group for {" ".join(key)}')
+        arcs[key] = value
 
 
 def main():
@@ -86,14 +103,15 @@ def main():
         sys.exit(1)
     changes = sorted(((new[key] - old[key], key) for key in old), key=lambda item: -abs(item[0]))
     print(f'arcs compared\t{len(old)}')
+    conditions = sorted({key[3] for key in old})
     for table in TABLES:
-        moved = [delta for delta, key in changes if key[3] == table]
-        if moved:
-            largest = max(moved, key=abs)
-            print(f'{table}\t{len(moved)} tables, largest change {largest:+.2f}')
-    for delta, (pin, related, kind, table) in changes[:args.top]:
-        print(f'{pin}\t{related}\t{kind}\t{table}\t{old[(pin, related, kind, table)]:.2f} -> '
-              f'{new[(pin, related, kind, table)]:.2f}\t{delta:+.2f}')
+        for condition in conditions:
+            moved = [delta for delta, key in changes if key[4] == table and key[3] == condition]
+            if moved:
+                largest = max(moved, key=abs)
+                print(f'{table}\t{condition}\t{len(moved)} tables, largest change {largest:+.2f}')
+    for delta, key in changes[:args.top]:
+        print('\t'.join(key) + f'\t{old[key]:.2f} -> {new[key]:.2f}\t{delta:+.2f}')
 
 
 if __name__ == '__main__':
