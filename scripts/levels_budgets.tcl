@@ -4,26 +4,32 @@
 set results [expr {[info exists ::env(LEVELS_RESULTS)] ? $::env(LEVELS_RESULTS) : "build/export"}]
 set report_root [expr {[info exists ::env(LEVELS_REPORTS)] ? $::env(LEVELS_REPORTS) : "build/levels/budgets"}]
 set corners [expr {[info exists ::env(LEVELS_CORNERS)] ? $::env(LEVELS_CORNERS) : "SS FF"}]
+set modes [expr {[info exists ::env(LEVELS_MODES)] ? $::env(LEVELS_MODES) : "func shift"}]
+set sdc_dir [expr {[info exists ::env(LEVELS_SDC_DIR)] ? $::env(LEVELS_SDC_DIR) : "build/handoff/afd_top"}]
 set partitions {u_port0 afd_port u_port1 afd_port u_port2 afd_port u_port3 afd_port u_fair afd_fair}
 set memories {fakeram_256x64 fakeregfile_64x64}
 
-# One corner a session. Without LEVELS_CORNER the script runs itself once
-# for each corner.
+# One mode and one corner a session. Without LEVELS_CORNER the script runs
+# itself once for each.
 if {![info exists ::env(LEVELS_CORNER)]} {
   set status 0
-  foreach corner $corners {
-    set ::env(LEVELS_CORNER) $corner
-    set start [clock seconds]
-    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
-      set status 1
+  foreach mode $modes {
+    foreach corner $corners {
+      set ::env(LEVELS_MODE) $mode
+      set ::env(LEVELS_CORNER) $corner
+      set start [clock seconds]
+      if {[catch {exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+        set status 1
+      }
+      puts [format "Session %s %s: %d s" $mode $corner [expr {[clock seconds] - $start}]]
     }
-    puts [format "Session %s: %d s" $corner [expr {[clock seconds] - $start}]]
   }
   puts [expr {$status ? "Levels budgets: FAIL" : "Levels budgets: PASS"}]
   exit $status
 }
+set mode $::env(LEVELS_MODE)
 set corner $::env(LEVELS_CORNER)
-set report_dir $report_root/$corner
+set report_dir $report_root/$mode/$corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $report_dir
 
@@ -36,11 +42,12 @@ proc need {path} {
 }
 
 # BUDGETS
-# Each level's own functional constraints are evaluated in an interpreter of
+# Each level's own constraints of the mode are evaluated in an interpreter of
 # their own, where the timing commands only record their arguments. What is
-# kept: the period, the setup and hold uncertainty, and for every port
-# pattern its input or output delay on each side.
-proc read_budgets {level} {
+# kept: the period, the setup and hold uncertainty, the ports held by case
+# analysis, and for every port pattern its input or output delay on each
+# side.
+proc read_budgets {level mode} {
   set reader [interp create]
   $reader eval {
     rename source source_file
@@ -101,7 +108,10 @@ proc read_budgets {level} {
         }
       }]
     }
-    foreach command {set_case_analysis set_timing_derate set_driving_cell set_load} {
+    proc set_case_analysis {value patterns} {
+      record constant $patterns
+    }
+    foreach command {set_timing_derate set_driving_cell set_load} {
       proc $command {args} {}
     }
     foreach command {get_lib_cells get_clocks all_inputs all_outputs all_clocks} {
@@ -121,16 +131,19 @@ proc read_budgets {level} {
     }
     uplevel #0 [list source_file $file]
   }]]
-  set file [need constraints/$level.func.sdc]
+  set file [need constraints/$level.$mode.sdc]
   if {[catch {$reader eval [list source $file]} message]} {
-    puts "FAIL reading the budgets of $level: $message"
+    puts "FAIL reading the $mode budgets of $level: $message"
     exit 1
   }
-  set budgets [dict create]
+  set budgets [dict create constant {}]
   foreach entry [$reader eval {set ::recorded}] {
     switch -- [lindex $entry 0] {
       period {
         dict set budgets period [lindex $entry 1]
+      }
+      constant {
+        dict lappend budgets constant {*}[lindex $entry 1]
       }
       uncertainty {
         dict set budgets uncertainty [lindex $entry 1] [lindex $entry 2]
@@ -146,7 +159,7 @@ proc read_budgets {level} {
   interp delete $reader
   foreach key {period uncertainty input output} {
     if {![dict exists $budgets $key]} {
-      puts "FAIL no $key in the constraints of $level"
+      puts "FAIL no $key in the $mode constraints of $level"
       exit 1
     }
   }
@@ -166,7 +179,7 @@ proc port_budget {budgets direction port side} {
 }
 
 foreach level {afd_port afd_fair} {
-  set budgets($level) [read_budgets $level]
+  set budgets($level) [read_budgets $level $mode]
 }
 
 # LIBRARIES
@@ -192,8 +205,12 @@ foreach {inst level} $partitions {
 }
 
 # CONSTRAINTS
+# The top's constraints as written for the hand-off at this mode and corner.
+# Read flat, the project's file would take the top's port budgets from the
+# mean of every register, the partitions' included, and the scan pins meet
+# those budgets through buffers alone.
 set ::clock_tree_built 1
-read_sdc constraints/afd_top.func.sdc
+read_sdc [need $sdc_dir/afd_top.$mode.$corner.sdc]
 set_propagated_clock [all_clocks]
 # The SRAM has one Liberty view for every corner, so its own delays take twice the usual derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
@@ -208,19 +225,20 @@ set sta_crpr_enabled 0
 
 # MEAN CLOCK ARRIVAL
 # Each copy's rising-edge registers, macros left out, midway between early
-# and late arrival, as the partition's own constraints count it.
+# and late arrival, as the partition's own constraints count it. Shift mode
+# holds the clock gates' test enable high, and the registers behind them
+# then have no clock arrival, so they are left out too.
 proc mean_arrival {inst} {
   set times {}
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {![string match $inst/* [get_full_name $pin]] || [get_property [$pin instance] ref_name] in $::memories} {
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
+    set arrivals [pin_values $pin {arrival_max_rise arrival_min_rise}]
+    if {[llength $arrivals] < 2} {
       continue
     }
-    lappend times [expr {($late + $early) / 2.0}]
+    lappend times [expr {[tcl::mathop::+ {*}$arrivals] / 2.0}]
   }
   if {[llength $times] == 0} {
     puts "FAIL no clocked registers in $inst"
@@ -265,6 +283,7 @@ set groups {
   configuration {cfg_*}
   depth {dep*}
   reset {rst_n}
+  scan {scan_in* scan_out*}
 }
 
 proc pin_group {port direction} {
@@ -294,14 +313,22 @@ set pins_read 0
 foreach {inst level} $partitions {
   set budget $budgets($level)
   lassign [mean_arrival $inst] mean registers
-  puts [format "Mean clock arrival %s %s: %.1f ps over %d registers" $inst $corner $mean $registers]
+  puts [format "Mean clock arrival %s %s %s: %.1f ps over %d registers" $inst $mode $corner $mean $registers]
   set period [dict get $budget period]
   set setup_margin [dict get $budget uncertainty setup]
   set hold_margin [dict get $budget uncertainty hold]
   foreach pin [get_pins $inst/*] {
     set port [get_property $pin name]
     set direction [get_property $pin direction]
-    if {$direction ni {input output} || $port eq "clk" || [string match scan_* $port]} {
+    if {$direction ni {input output} || $port eq "clk"} {
+      continue
+    }
+    # The scan enable has no budget, since both modes hold it by case analysis.
+    set held 0
+    foreach pattern [dict get $budget constant] {
+      set held [expr {$held || [string match $pattern $port]}]
+    }
+    if {$held} {
       continue
     }
     set low [port_budget $budget $direction $port min]
@@ -314,7 +341,12 @@ foreach {inst level} $partitions {
     incr pins_read
     if {$direction eq "input"} {
       set late [pin_values [leaf_pins $pin $inst load 1] {arrival_max_rise arrival_max_fall}]
-      set early [pin_values [leaf_pins $pin $inst driver 0] {arrival_min_rise arrival_min_fall}]
+      # A scan input that the copy's own previous chain feeds has its driver inside.
+      set drivers [leaf_pins $pin $inst driver 0]
+      if {[llength $drivers] == 0} {
+        set drivers [leaf_pins $pin $inst driver 1]
+      }
+      set early [pin_values $drivers {arrival_min_rise arrival_min_fall}]
       set figures [list max [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] - $mean : ""}] \
         min [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] - $mean : ""}]]
     } else {
@@ -352,15 +384,15 @@ foreach {inst level} $partitions {
         dict set worst $key [list $margin $inst/$port $figure $limit]
       }
       if {$margin < 0} {
-        lappend failures [format "%s %s %s at %s: %.1f ps, budget %s %.1f ps" $inst/$port $direction $side \
-          $corner $figure [expr {$side eq "max" ? "at most" : "at least"}] $limit]
+        lappend failures [format "%s %s %s at %s %s: %.1f ps, budget %s %.1f ps" $inst/$port $direction $side \
+          $mode $corner $figure [expr {$side eq "max" ? "at most" : "at least"}] $limit]
         puts "FAIL [lindex $failures end]"
       }
     }
   }
 }
 if {$pins_read == 0} {
-  puts "FAIL no partition pins at $corner"
+  puts "FAIL no partition pins at $mode $corner"
   exit 1
 }
 
@@ -377,13 +409,13 @@ foreach key [lsort [dict keys $worst]] {
   lassign [dict get $worst $key] margin pin figure limit
   lassign $key group side
   puts $handle [join [list $group $side [format %.1f $margin] $pin [format %.1f $figure] [format %.1f $limit]] "\t"]
-  puts [format "Budget %-18s %s %s  worst margin %6.1f ps at %s (%.1f ps against %.1f)" \
-    $group $corner $side $margin $pin $figure $limit]
+  puts [format "Budget %-18s %s %s %s  worst margin %6.1f ps at %s (%.1f ps against %.1f)" \
+    $group $mode $corner $side $margin $pin $figure $limit]
 }
 close $handle
 
 if {[llength $failures] > 0} {
-  puts "FAIL levels budgets $corner: [llength $failures] pins outside their budgets"
+  puts "FAIL levels budgets $mode $corner: [llength $failures] pins outside their budgets"
   exit 1
 }
-puts "PASS levels budgets $corner: every pin within its budget"
+puts "PASS levels budgets $mode $corner: every pin within its budget"

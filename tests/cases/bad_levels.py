@@ -38,14 +38,43 @@ def faster_verdict(folder):
 
 
 def tight_descriptor(folder):
-    return {'LEVELS_BUDGETS_afd_port': 'tests/cases/levels_tight_port.ports.sdc'}
+    return {'LEVELS_BUDGETS_afd_port': 'tests/cases/levels_tight_port.ports.sdc', 'LEVELS_MODES': 'func'}
+
+
+def edited_ports(folder, level, anchor, replacement):
+    with open(os.path.join('constraints', f'{level}.ports.sdc')) as handle:
+        text = handle.read()
+    if anchor not in text:
+        raise SystemExit(f'edit anchor not found: {anchor}')
+    path = os.path.join(folder, f'{level}.ports.sdc')
+    with open(path, 'w') as out:
+        out.write(text.replace(anchor, replacement))
+    return path
+
+
+def fair_scan_input_tight(folder):
+    """afd_fair's late scan input budget cut from 0.58 to 0.50 of the period, which the top's scan wires exceed."""
+    path = edited_ports(folder, 'afd_fair', 'set scan_input_late [expr {0.58 * $period}]',
+                        'set scan_input_late [expr {0.50 * $period}]')
+    return {'LEVELS_BUDGETS_afd_fair': path, 'LEVELS_MODES': 'func'}
+
+
+def port_scan_input_shift(folder):
+    """afd_port's late scan input budget cut to 0.40 of the period, under the top's 4 ns shift input delay."""
+    path = edited_ports(folder, 'afd_port', 'set_input_delay {*}$core_edge -max $input_late [get_ports {scan_in*}]',
+                        'set_input_delay {*}$core_edge -max [expr {0.40 * $period}] [get_ports {scan_in*}]')
+    return {'LEVELS_BUDGETS_afd_port': path, 'LEVELS_MODES': 'shift'}
 
 
 CASES = {
     'levels_view_fast_verdict': ('scripts/levels_views.tcl', faster_verdict,
                                  r'^FAIL u_port\d/out_valid setup at SS: .* view optimistic'),
     'levels_budget_tight_descriptor': ('scripts/levels_budgets.tcl', tight_descriptor,
-                                       r'^FAIL u_port\d/in_\S+ input max at SS: '),
+                                       r'^FAIL u_port\d/in_\S+ input max at func SS: '),
+    'levels_budget_fair_scan_input': ('scripts/levels_budgets.tcl', fair_scan_input_tight,
+                                      r'^FAIL u_fair/scan_in\[\d\] input max at func SS: '),
+    'levels_budget_port_scan_input_shift': ('scripts/levels_budgets.tcl', port_scan_input_shift,
+                                            r'^FAIL u_port\d/scan_in\[\d\] input max at shift SS: '),
 }
 
 
