@@ -216,6 +216,10 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 # Late side of the same SRAM derate.
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The register file in u_fair has one Liberty view too, and its own constraints derate it likewise.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+# Late side of the register-file derate.
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Reconvergence credit is switched off. With it a vertex's required time
 # carries the credit of whichever path set it, which can be more than the
