@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
-report_macro_clock_arrival $macro_clocks {SS FF}
+report_macro_clock_arrival {SS FF}
 report_stage_timing cts_tree
 
 # REPAIR

@@ -1,26 +1,52 @@
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well
 # apart from the registers. Their clock pins leave the clock net before the
-# tree is built and join the register tree afterwards.
-proc detach_macro_clocks {clock_net_name} {
-  set block [ord::get_db_block]
-  set clock_net [$block findNet $clock_net_name]
-  set detached {}
-  foreach inst [$block getInsts] {
+# tree is built and join the register tree afterwards. A macro clock pin
+# behind a clock gate stays on the gate, which is an ordinary sink of the
+# tree.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq $clock_net} {
-        $iterm disconnect
-        lappend detached $iterm
+      if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
       }
     }
   }
-  if {[llength $detached] == 0} {
-    error "no macro clock pin on $clock_net_name"
+  return $pins
+}
+
+proc gated_pin {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
   }
-  puts "Clock: [llength $detached] macro clock pins detached from $clock_net_name"
+  return 0
+}
+
+proc detach_macro_clocks {clock_net_name} {
+  set block [ord::get_db_block]
+  set clock_net [$block findNet $clock_net_name]
+  set detached {}
+  set gated 0
+  foreach iterm [macro_clock_pins] {
+    if {[$iterm getNet] eq $clock_net} {
+      $iterm disconnect
+      lappend detached $iterm
+    } elseif {[gated_pin $iterm]} {
+      incr gated
+    } else {
+      error "macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is neither on $clock_net_name nor behind a clock gate"
+    }
+  }
+  if {[llength $detached] + $gated == 0} {
+    error "no macro clock pin on $clock_net_name or behind a clock gate"
+  }
+  puts "Clock: [llength $detached] macro clock pins detached from $clock_net_name, $gated behind clock gates"
   return $detached
 }
 
@@ -66,6 +92,9 @@ proc ungated_clock_net {net port_net} {
 # then sits at the leaf level of the tree, and its 25 fF load stays off the
 # registers' nets.
 proc attach_macro_clocks {iterms port_name} {
+  if {[llength $iterms] == 0} {
+    return
+  }
   set block [ord::get_db_block]
   set port_net [$block findNet $port_name]
   set leaves {}
@@ -134,11 +163,12 @@ proc attach_macro_clocks {iterms port_name} {
   global_connect
 }
 
-# Latency at the macro clock pins, for comparison with the registers' mean.
-proc report_macro_clock_arrival {iterms corners} {
+# Latency at the macro clock pins, gated or not, for comparison with the
+# registers' mean.
+proc report_macro_clock_arrival {corners} {
   foreach corner $corners {
     puts "Clock: mean register arrival at $corner [format %.1f [mean_clock_arrival clk $corner]] ps"
-    foreach iterm $iterms {
+    foreach iterm [macro_clock_pins] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       report_arrival -scene $corner [get_pins $name]
     }
