@@ -264,3 +264,87 @@ as such.
      - low
      - Text fixed; the interface says release 1.0 had no claim.
      - none (documents)
+
+Release 1.2 review
+------------------
+
+Release 1.2 puts registers that load rarely, and the register file's two
+clocks, behind clock gates (plan, section "Power"). The power section and
+the gating RTL were read by a reviewer who had no part in them, hunting
+faults at limits and mode changes: scan shift and its transitions, the
+gating checks, hold into gated banks, reset and the sweep, insertion and
+skew, the macro clocks and the register port's crossing. Rows 26 to 30 are
+that reader's findings; the areas where no fault could be shown are listed
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 26
+     - With the register file's clocks behind their gates, no macro clock
+       pin of ``afd_fair`` sits on ``clk``, and the clock-tree stage stops
+       on "no macro clock pin on clk", so no layout of release 1.2 builds
+       from the checkout. Widening the detach step to every clock net would
+       reattach the pins to an ungated leaf copy and silently drop both
+       gates, about 3.3 mW.
+     - high
+     - The clock-tree step leaves a macro clock pin that a clock gate drives
+       on its gate, stops on any macro clock pin that is neither on
+       ``clk`` nor gated, and reports the latency of every macro clock pin
+       by query.
+     - ``afd_fair``'s clock-tree log ("0 macro clock pins detached, 2
+       behind clock gates") in run 029's clean build, and the partition's
+       power check
+   * - 27
+     - Three port gates take their enable straight from partition pins
+       (``in_valid``, ``cfg_req``, ``fs_valid``), while the plan said every
+       enable comes from a register. The gate's clock arrives about 105 ps
+       ahead of the registers, which takes that much from the pin's input
+       budget.
+     - low
+     - The plan names the pin-fed gates and the budget that they leave.
+     - partition sign-off timing (gating setup at SS, hold at FF) in run
+       029
+   * - 28
+     - Some enables come from registers behind other gates through long
+       logic (the divider's first gate, a 24-bit compare; ``afd_fair``'s
+       settings and target gates, whose 64 entry gates are themselves
+       clocked through a gate).
+     - low
+     - The plan states it; the gating checks time these paths like any
+       other.
+     - partition sign-off timing in run 029
+   * - 29
+     - The plan said the enable settles before the falling edge opens the
+       gate's latch. The ICGx1 latch is open while the clock is low and the
+       check is to the rising edge, so a later enable is legal.
+     - low
+     - Text fixed.
+     - none (documents)
+   * - 30
+     - Gated banks without a reset keep their values through a reset (the
+       pipeline data banks, ``afd_fair``'s broadcast queue and share),
+       where release 1.1's followed the datapath and read 0 a few cycles
+       after reset. Every such bank is qualified by a valid that the reset
+       clears, so no pin changes.
+     - low
+     - The plan says that only banks with a reset value take it through the
+       gate.
+     - ``xprop`` four-state reset run and the benches' reset runs in run 029
+
+Where no fault could be shown: every gate's test enable is ``scan_en``,
+which opens it in shift whatever its enable, and the gate latches its test
+enable too, so a ``scan_en`` edge cannot glitch a gated clock; hold into
+gated banks meets at FF with hold buffers at about 6 % of cell area in both
+partitions; every bank with a reset value has the reset in its enable, and
+the reset window, the sweep and the register file's initialization keep
+release 1.1's cycles; an edge of the register file's clocks with its enable
+low changes nothing in its model, and its read data hold. Flat insertion
+and skew were estimated before the top was rebuilt, at about 525 ps and
+86 ps against 595 ps and 100 ps; run 029 measures them.

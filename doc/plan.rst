@@ -809,24 +809,35 @@ Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``afd_clock_gate`` (ICGx1 with its test enable on
-``scan_en``), and a bank behind it takes its reset value through the gate's
-enable (the enable is the reset or the load). The rules that keep the gates
-out of the function and out of test:
+``scan_en``), and a bank with a reset value takes it through the gate's
+enable (the enable is the reset or the load). Banks without a reset value,
+such as the pipeline's data, keep their contents through a reset, and a
+valid that the reset clears qualifies each of them. The rules that keep the
+gates out of the function and out of test:
 
 - In shift mode ``scan_en`` holds every gate open, so each chain shifts on
   the free clock, and the scan shift run passes through every gated flop.
-- The gate's enable comes from a register on the free clock and settles
-  before the falling edge opens the gate's latch. The gate's Liberty clock
-  gating checks time it at both corners in both modes.
+  The gate latches its test enable with its enable, so a ``scan_en`` edge
+  cannot glitch a gated clock.
+- The gate's latch is open while the clock is low, and the gate's Liberty
+  check times its enable to the rising edge, at both corners in both
+  modes. Most enables come from registers. Three port gates take theirs
+  from the partition's pins (``in_valid``, ``cfg_req`` and ``fs_valid``):
+  their clocks arrive about 105 ps ahead of the registers, which that input
+  budget then has to cover. Some enables come from registers behind other
+  gates, such as the divider's first gate (a 24-bit compare) and
+  ``afd_fair``'s settings and target gates, whose 64 entry gates are
+  themselves behind a gate.
 - A gate adds its own delay to its bank's clock. The tree builder balances
   the banks behind gates with the free registers, within the partitions'
   insertion budgets and the 100 ps skew limit.
-- During reset the enable is high, so every bank behind a gate sees the
-  clock and takes its reset value, as the free registers do. The sweep
-  clears the SRAMs after reset on their free clocks.
+- During reset a bank with a reset value has its gate open, so it takes
+  its reset value as the free registers do. The sweep clears the SRAMs
+  after reset on their free clocks.
 - The SRAMs keep free clocks. The register file's two clocks are gated by
   its read and write enables: an edge with the enable low does nothing in
   the macro, so the gated clocks only take away edges that change nothing.
+  The clock-tree step leaves these macro pins on their gates.
 - The register port's crossing keeps its synchronizers on free clocks;
   only the core-side data registers that load on a synchronized request
   are gated by that load.
