@@ -4,8 +4,8 @@ module afd_fair
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                               scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [PARTITION_SCAN_CHAINS-1:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [PARTITION_SCAN_CHAINS-1:0]   scan_out,
@@ -83,7 +83,7 @@ module afd_fair
   logic [63:0]                  state_write_mask;
 
   // SCAN
-  // The chains are stitched by the flow, which also uses scan_en.
+  // The chains are stitched by the flow.
   assign scan_out = '0;
 
   // RESET
@@ -199,6 +199,7 @@ module afd_fair
   // LOOP STATE
   afd_rf_64x64 u_state (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (state_read_enable),
     .read_address (state_read_address),
     .read_data    (state_word),
