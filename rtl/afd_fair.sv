@@ -95,6 +95,7 @@ module afd_fair
   afd_fair_depth u_depth (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .dep_valid ({dep3_valid, dep2_valid, dep1_valid, dep0_valid}),
     .dep_queue ('{dep0_queue, dep1_queue, dep2_queue, dep3_queue}),
     .dep_depth ('{dep0_depth, dep1_depth, dep2_depth, dep3_depth}),
@@ -106,6 +107,7 @@ module afd_fair
   afd_fair_config u_config (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .cfg_req       (cfg_req),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),

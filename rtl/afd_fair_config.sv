@@ -4,6 +4,7 @@ module afd_fair_config
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         cfg_req,
   input  logic                         cfg_write,
@@ -49,6 +50,7 @@ module afd_fair_config
   logic                  state_access;
   logic [31:0]           register_rdata;
   logic [DEPTH_BITS-1:0] target [PORTS][QUEUES_PER_PORT];
+  logic                  target_write;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -146,16 +148,30 @@ module afd_fair_config
   end
 
   // TARGETS
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
-        if (!rst_n) begin
-          target[port][queue] <= '0;
-        end else if (serve && pending_write && group == FAIR_TARGET[11:8] && queue_mapped
-                     && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue)) begin
-          target[port][queue] <= pending_wdata[DEPTH_BITS-1:0];
-        end
+  // Each target runs on its own gated clock, which rises only for a write to
+  // that queue or for the reset.
+  assign target_write = serve && pending_write && group == FAIR_TARGET[11:8] && queue_mapped;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_queue
+      logic                  enable;
+      logic                  entry_clk;
+      logic [DEPTH_BITS-1:0] value;
+
+      assign enable = !rst_n || (target_write && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue));
+
+      afd_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (enable),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= rst_n ? pending_wdata[DEPTH_BITS-1:0] : '0;
       end
+
+      assign target[port][queue] = value;
     end
   end
 
