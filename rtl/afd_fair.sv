@@ -180,6 +180,7 @@ module afd_fair
   afd_fair_datapath u_datapath (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .ki             (ki),
     .kp             (kp),
     .share_min      (share_min),

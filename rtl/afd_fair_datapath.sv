@@ -4,6 +4,7 @@ module afd_fair_datapath
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [GAIN_BITS-1:0]         ki,
   input  logic [GAIN_BITS-1:0]         kp,
@@ -38,6 +39,8 @@ module afd_fair_datapath
   logic [STAGES-1:0]            last;
   logic [GLOBAL_QUEUE_BITS-1:0] queue [STAGES];
   logic [DEPTH_BITS-1:0]        depth [STAGES];
+  logic                         datapath_enable;
+  logic                         datapath_clk;
 
   logic [DEPTH_BITS-1:0]              target;
   logic [ACCUMULATOR_BITS-1:0]        accumulator [1:3];
@@ -66,7 +69,19 @@ module afd_fair_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  // DATAPATH CLOCK
+  // The stages run from a pass's first visit until the pipeline has drained,
+  // and hold between passes.
+  assign datapath_enable = visit_valid || busy;
+
+  afd_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (datapath_enable),
+    .scan_en  (scan_en),
+    .gated_clk(datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     last <= {last[STAGES-2:0], visit_last};
     queue[0] <= visit_queue;
     depth[0] <= visit_depth;
@@ -77,13 +92,13 @@ module afd_fair_datapath
   end
 
   // STAGE 0: DEPTH AND TARGET
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     target <= visit_target;
   end
 
   // STAGE 1: ERRORS
   // The state word arrives from the register file in this cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     error_integral <= $signed({1'b0, target}) - $signed({1'b0, depth[0]});
     error_proportional <= $signed({1'b0, depth[0]}) - $signed({1'b0, state_word[LOOP_SHARE_LSB-1:LOOP_DEPTH_LSB]});
     accumulator[1] <= {state_word[63:LOOP_SHARE_LSB], state_word[FRACTION_BITS-1:0]};
@@ -91,7 +106,7 @@ module afd_fair_datapath
 
   // STAGE 2: PARTIAL PRODUCTS
   // Each gain is split into two bytes, so that a stage holds one 9 x 21 product.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     integral_low <= $signed({1'b0, ki[HALF_GAIN-1:0]}) * error_integral;
     integral_high <= $signed({1'b0, ki[GAIN_BITS-1:HALF_GAIN]}) * error_integral;
     proportional_low <= $signed({1'b0, kp[HALF_GAIN-1:0]}) * error_proportional;
@@ -107,7 +122,7 @@ module afd_fair_datapath
     delta_next = delta_next - DELTA_BITS'(proportional_low);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     delta <= delta_next;
     accumulator[3] <= accumulator[2];
   end
@@ -115,7 +130,7 @@ module afd_fair_datapath
   // STAGE 4: NEW TOTAL
   assign total_next = $signed({2'b00, accumulator[3]}) + TOTAL_BITS'(delta);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     total <= total_next;
   end
 
@@ -135,7 +150,7 @@ module afd_fair_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     writeback_share <= new_share;
     writeback_word <= {new_share, depth[4], new_fraction};
   end
