@@ -50,6 +50,10 @@ module afd_fair_config
   logic                  state_access;
   logic [31:0]           register_rdata;
   logic [DEPTH_BITS-1:0] target [PORTS][QUEUES_PER_PORT];
+  logic                  pending_clk;
+  logic                  register_write;
+  logic                  settings_load;
+  logic                  settings_clk;
   logic                  target_write;
 
   // INPUT REGISTERS
@@ -60,12 +64,18 @@ module afd_fair_config
     pin_wdata <= cfg_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_req) begin
-      pending_write <= pin_write;
-      pending_addr <= pin_addr;
-      pending_wdata <= pin_wdata;
-    end
+  // PENDING ACCESS
+  afd_clock_gate u_pending_gate (
+    .clk      (clk),
+    .enable   (pin_req),
+    .scan_en  (scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_write <= pin_write;
+    pending_addr <= pin_addr;
+    pending_wdata <= pin_wdata;
   end
 
   // DECODE
@@ -117,7 +127,19 @@ module afd_fair_config
   end
 
   // REGISTERS
-  always_ff @(posedge clk) begin
+  // The six settings share one gated clock, which rises only for a write to
+  // one of them or for the reset.
+  assign register_write = serve && pending_write;
+  assign settings_load = !rst_n || (register_write && pending_addr <= FAIR_SHARE_MAX);
+
+  afd_clock_gate u_settings_gate (
+    .clk      (clk),
+    .enable   (settings_load),
+    .scan_en  (scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       control_enable <= 1'b1;
       loop_cycles <= LOOP_CYCLES_RESET;
@@ -125,7 +147,7 @@ module afd_fair_config
       kp <= '0;
       share_min <= '0;
       share_max <= SHARE_MAX_RESET;
-    end else if (serve && pending_write) begin
+    end else begin
       if (pending_addr == FAIR_CONTROL) begin
         control_enable <= pending_wdata[0];
       end
@@ -150,7 +172,7 @@ module afd_fair_config
   // TARGETS
   // Each target runs on its own gated clock, which rises only for a write to
   // that queue or for the reset.
-  assign target_write = serve && pending_write && group == FAIR_TARGET[11:8] && queue_mapped;
+  assign target_write = register_write && group == FAIR_TARGET[11:8] && queue_mapped;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_queue
