@@ -39,10 +39,12 @@ module afd_fair_depth
         assign hit[lane] = lane_valid[lane] && lane_queue[lane] == GLOBAL_QUEUE_BITS'(port * 16 + queue);
       end
 
-      // Lanes are applied in ascending order, so the highest lane on a queue wins.
+      // Lanes are applied in ascending order, so the highest lane on a queue
+      // wins. Without a report for this queue the data stays at zero, so the
+      // entry's data pins do not follow the lanes.
       always_comb begin
-        report = lane_depth[0];
-        for (int lane = 1; lane < PORTS; lane++) begin
+        report = '0;
+        for (int lane = 0; lane < PORTS; lane++) begin
           if (hit[lane]) begin
             report = lane_depth[lane];
           end
