@@ -55,6 +55,8 @@ module afd_fair_config
   logic                  settings_load;
   logic                  settings_clk;
   logic                  target_write;
+  logic                  targets_load;
+  logic                  targets_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -171,8 +173,17 @@ module afd_fair_config
 
   // TARGETS
   // Each target runs on its own gated clock, which rises only for a write to
-  // that queue or for the reset.
+  // that queue or for the reset. A common gate in front of the 64 entry gates
+  // keeps their clock pins still between writes.
   assign target_write = register_write && group == FAIR_TARGET[11:8] && queue_mapped;
+  assign targets_load = !rst_n || target_write;
+
+  afd_clock_gate u_targets_gate (
+    .clk      (clk),
+    .enable   (targets_load),
+    .scan_en  (scan_en),
+    .gated_clk(targets_clk)
+  );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_queue
@@ -183,7 +194,7 @@ module afd_fair_config
       assign enable = !rst_n || (target_write && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue));
 
       afd_clock_gate u_gate (
-        .clk      (clk),
+        .clk      (targets_clk),
         .enable   (enable),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
