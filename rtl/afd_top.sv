@@ -150,6 +150,7 @@ module afd_top
   ) u_intake0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dsc_valid         (dsc0_valid),
     .dsc_tuple         (dsc0_tuple),
     .dsc_length        (dsc0_length),
@@ -176,6 +177,7 @@ module afd_top
   ) u_intake1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dsc_valid         (dsc1_valid),
     .dsc_tuple         (dsc1_tuple),
     .dsc_length        (dsc1_length),
@@ -202,6 +204,7 @@ module afd_top
   ) u_intake2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dsc_valid         (dsc2_valid),
     .dsc_tuple         (dsc2_tuple),
     .dsc_length        (dsc2_length),
@@ -228,6 +231,7 @@ module afd_top
   ) u_intake3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dsc_valid         (dsc3_valid),
     .dsc_tuple         (dsc3_tuple),
     .dsc_length        (dsc3_length),

@@ -6,6 +6,7 @@ module afd_top_intake
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   dsc_valid,
   input  logic [TUPLE_BITS-1:0]  dsc_tuple,
@@ -51,6 +52,8 @@ module afd_top_intake
   logic [31:0]            random_state;
   logic [31:0]            sample_next;
   logic [31:0]            random_next;
+  logic                   intake_enable;
+  logic                   intake_clk;
 
   // PIN REGISTER (T0)
   // The pin flops take no reset, so the acceptance is decided by a copy of the
@@ -70,7 +73,18 @@ module afd_top_intake
   assign sample_next = leap(sample_state, SAMPLE_LFSR_POLY);
   assign random_next = leap(random_state, RANDOM_LFSR_POLY);
 
-  always_ff @(posedge clk) begin
+  // The LFSRs and the intake register change only with a descriptor, a seed
+  // write or a reset, so they share one gated clock.
+  assign intake_enable = ~rst_n | pin_valid | sample_seed_load | random_seed_load;
+
+  afd_clock_gate u_intake_gate (
+    .clk      (clk),
+    .enable   (intake_enable),
+    .scan_en  (scan_en),
+    .gated_clk(intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
     if (!rst_n) begin
       sample_state <= SAMPLE_SEED_RESET[PORT];
       random_state <= RANDOM_SEED_RESET[PORT];
@@ -97,13 +111,19 @@ module afd_top_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The partition reads the descriptor fields only in a cycle with in_valid,
+  // so between descriptors they hold and the wires to the partition stay quiet.
+  always_ff @(posedge intake_clk) begin
     in_tuple <= pin_tuple;
     in_length <= pin_length;
     in_queue <= pin_queue;
     in_handle <= pin_handle;
     in_sample <= sample_next[31:16] < sample_probability;
     in_random <= random_next[31:16];
+  end
+
+  // The scrubbers read the epoch in every cycle.
+  always_ff @(posedge clk) begin
     in_epoch <= epoch;
   end
 
