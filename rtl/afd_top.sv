@@ -519,6 +519,7 @@ module afd_top
   afd_top_registers u_registers (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .access_start      (access_start),
     .access_write      (access_write),
     .access_address    (access_address),

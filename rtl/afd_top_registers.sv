@@ -4,6 +4,7 @@ module afd_top_registers
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  access_start,
   input  logic                  access_write,
@@ -44,6 +45,11 @@ module afd_top_registers
   logic [31:0] selected_rdata;
   logic        partition_ack;
   logic [31:0] partition_rdata;
+  logic        settings_enable;
+  logic        settings_clk;
+  logic        bus_clk;
+  logic        answer_enable;
+  logic        answer_clk;
 
   // DECODE
   assign block = access_address[15:12];
@@ -53,34 +59,50 @@ module afd_top_registers
   assign top_write = access_start && top_access && access_write;
 
   // TOP REGISTERS
+  // The load pulses run on the free clock, since they must fall again. The
+  // settings are written rarely, so they share a clock gated by the write and
+  // take their reset values through the same enable.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_seed_load <= '0;
+      random_seed_load <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        sample_seed_load[port] <= top_write && offset == TOP_SAMPLE_SEED + 12'(port) && access_wdata != 32'h0;
+        random_seed_load[port] <= top_write && offset == TOP_RANDOM_SEED + 12'(port) && access_wdata != 32'h0;
+      end
+    end
+  end
+
+  assign settings_enable = ~rst_n | top_write;
+
+  afd_clock_gate u_settings_gate (
+    .clk      (clk),
+    .enable   (settings_enable),
+    .scan_en  (scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       epoch_cycles <= EPOCH_CYCLES_RESET;
       sample_probability <= SAMPLE_PROBABILITY_RESET;
       sample_seed <= SAMPLE_SEED_RESET;
       random_seed <= RANDOM_SEED_RESET;
-      sample_seed_load <= '0;
-      random_seed_load <= '0;
     end else begin
-      sample_seed_load <= '0;
-      random_seed_load <= '0;
-      if (top_write) begin
-        if (offset == TOP_EPOCH_CYCLES) begin
-          epoch_cycles <= access_wdata[23:0] < EPOCH_CYCLES_MIN ? EPOCH_CYCLES_MIN : access_wdata[23:0];
+      if (offset == TOP_EPOCH_CYCLES) begin
+        epoch_cycles <= access_wdata[23:0] < EPOCH_CYCLES_MIN ? EPOCH_CYCLES_MIN : access_wdata[23:0];
+      end
+      if (offset == TOP_SAMPLE_PROBABILITY) begin
+        sample_probability <= access_wdata[15:0];
+      end
+      // A zero seed would lock its LFSR, so such a write is dropped.
+      for (int port = 0; port < PORTS; port++) begin
+        if (offset == TOP_SAMPLE_SEED + 12'(port) && access_wdata != 32'h0) begin
+          sample_seed[port] <= access_wdata;
         end
-        if (offset == TOP_SAMPLE_PROBABILITY) begin
-          sample_probability <= access_wdata[15:0];
-        end
-        // A zero seed would lock its LFSR, so such a write is dropped.
-        for (int port = 0; port < PORTS; port++) begin
-          if (offset == TOP_SAMPLE_SEED + 12'(port) && access_wdata != 32'h0) begin
-            sample_seed[port] <= access_wdata;
-            sample_seed_load[port] <= 1'b1;
-          end
-          if (offset == TOP_RANDOM_SEED + 12'(port) && access_wdata != 32'h0) begin
-            random_seed[port] <= access_wdata;
-            random_seed_load[port] <= 1'b1;
-          end
+        if (offset == TOP_RANDOM_SEED + 12'(port) && access_wdata != 32'h0) begin
+          random_seed[port] <= access_wdata;
         end
       end
     end
@@ -136,12 +158,17 @@ module afd_top_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      cfg_write <= access_write;
-      cfg_addr <= offset;
-      cfg_wdata <= access_wdata;
-    end
+  afd_clock_gate u_bus_gate (
+    .clk      (clk),
+    .enable   (access_start),
+    .scan_en  (scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    cfg_write <= access_write;
+    cfg_addr <= offset;
+    cfg_wdata <= access_wdata;
   end
 
   // Only the partition that holds the access is listened to.
@@ -162,6 +189,20 @@ module afd_top_registers
     end else begin
       partition_ack <= waiting && selected_ack;
     end
+  end
+
+  // The read data is used only in the cycle of partition_ack, so it loads
+  // only with the acknowledge that raises it.
+  assign answer_enable = waiting & selected_ack;
+
+  afd_clock_gate u_answer_gate (
+    .clk      (clk),
+    .enable   (answer_enable),
+    .scan_en  (scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     partition_rdata <= selected_rdata;
   end
 
