@@ -501,6 +501,7 @@ module afd_top
   afd_top_crossing_core u_crossing_core (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .request_level    (request_level),
     .request_write    (request_write),
     .request_address  (request_address),

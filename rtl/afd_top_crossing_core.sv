@@ -2,6 +2,7 @@
 module afd_top_crossing_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request_level,
   input  logic        request_write,
@@ -21,6 +22,9 @@ module afd_top_crossing_core (
 
   logic request_sync;
   logic start;
+  logic access_clk;
+  logic answer_enable;
+  logic answer_clk;
 
   afd_sync u_request_sync (
     .clk(clk),
@@ -47,27 +51,42 @@ module afd_top_crossing_core (
 
   // The request bundle is stable while its level is up, so it is taken once
   // the synchronized level is seen.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_wdata <= request_wdata;
-    end
+  afd_clock_gate u_access_gate (
+    .clk      (clk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_wdata <= request_wdata;
   end
 
   // ACKNOWLEDGE
   // The core reset clears the acknowledge and its data only once the request
-  // has fallen, so that an answer already raised survives the reset.
+  // has fallen, so that an answer already raised survives the reset. The data
+  // loads on a clock gated by those two cases.
   always_ff @(posedge clk) begin
     if (!request_sync) begin
       acknowledge_level <= 1'b0;
-      if (!rst_n) begin
-        acknowledge_rdata <= '0;
-      end
     end else if (rst_n && access_done) begin
       acknowledge_level <= 1'b1;
-      acknowledge_rdata <= access_rdata;
     end
+  end
+
+  assign answer_enable = request_sync ? rst_n & access_done : ~rst_n;
+
+  afd_clock_gate u_answer_gate (
+    .clk      (clk),
+    .enable   (answer_enable),
+    .scan_en  (scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    acknowledge_rdata <= request_sync ? access_rdata : '0;
   end
 
 endmodule
