@@ -377,6 +377,7 @@ module afd_top
   afd_top_verdict u_verdict0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .out_valid (out_valid[0]),
     .out_handle(out_handle[0]),
     .out_drop  (out_drop[0]),
@@ -390,6 +391,7 @@ module afd_top
   afd_top_verdict u_verdict1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .out_valid (out_valid[1]),
     .out_handle(out_handle[1]),
     .out_drop  (out_drop[1]),
@@ -403,6 +405,7 @@ module afd_top
   afd_top_verdict u_verdict2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .out_valid (out_valid[2]),
     .out_handle(out_handle[2]),
     .out_drop  (out_drop[2]),
@@ -416,6 +419,7 @@ module afd_top
   afd_top_verdict u_verdict3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .out_valid (out_valid[3]),
     .out_handle(out_handle[3]),
     .out_drop  (out_drop[3]),

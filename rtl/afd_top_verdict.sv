@@ -4,6 +4,7 @@ module afd_top_verdict
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   out_valid,
   input  logic [HANDLE_BITS-1:0] out_handle,
   input  logic                   out_drop,
@@ -17,6 +18,8 @@ module afd_top_verdict
   logic                   retime_valid;
   logic [HANDLE_BITS-1:0] retime_handle;
   logic                   retime_drop;
+  logic                   count_enable;
+  logic                   count_clk;
 
   // SPINE RETIME
   always_ff @(posedge clk) begin
@@ -42,11 +45,22 @@ module afd_top_verdict
   end
 
   // COUNTERS
-  always_ff @(posedge clk) begin
+  // Both counters move only with a verdict, so they share a clock gated by
+  // the retime valid, which also carries their reset.
+  assign count_enable = ~rst_n | retime_valid;
+
+  afd_clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (count_enable),
+    .scan_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       verdicts <= '0;
       drops <= '0;
-    end else if (retime_valid) begin
+    end else begin
       verdicts <= verdicts + 1'b1;
       if (retime_drop) begin
         drops <= drops + 1'b1;
