@@ -256,6 +256,7 @@ module afd_top
   afd_top_epoch u_epoch (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .epoch_cycles(epoch_cycles),
     .epoch       (epoch)
   );
