@@ -55,8 +55,6 @@ module afd_fair_config
   logic                  settings_load;
   logic                  settings_clk;
   logic                  target_write;
-  logic                  targets_load;
-  logic                  targets_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -172,39 +170,31 @@ module afd_fair_config
   end
 
   // TARGETS
-  // Each target runs on its own gated clock, which rises only for a write to
-  // that queue or for the reset. A common gate in front of the 64 entry gates
-  // keeps their clock pins still between writes.
+  // The targets of each port share a gated clock, which rises only for a
+  // write to one of them or for the reset. Each entry keeps its own load.
   assign target_write = register_write && group == FAIR_TARGET[11:8] && queue_mapped;
-  assign targets_load = !rst_n || target_write;
-
-  afd_clock_gate u_targets_gate (
-    .clk      (clk),
-    .enable   (targets_load),
-    .scan_en  (scan_en),
-    .gated_clk(targets_clk)
-  );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_queue
-      logic                  enable;
-      logic                  entry_clk;
-      logic [DEPTH_BITS-1:0] value;
+    logic enable;
+    logic port_clk;
 
-      assign enable = !rst_n || (target_write && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue));
+    assign enable = !rst_n || (target_write && access_queue[5:4] == 2'(port));
 
-      afd_clock_gate u_gate (
-        .clk      (targets_clk),
-        .enable   (enable),
-        .scan_en  (scan_en),
-        .gated_clk(entry_clk)
-      );
+    afd_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (enable),
+      .scan_en  (scan_en),
+      .gated_clk(port_clk)
+    );
 
-      always_ff @(posedge entry_clk) begin
-        value <= rst_n ? pending_wdata[DEPTH_BITS-1:0] : '0;
+    always_ff @(posedge port_clk) begin
+      for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
+        if (!rst_n) begin
+          target[port][queue] <= '0;
+        end else if (target_write && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue)) begin
+          target[port][queue] <= pending_wdata[DEPTH_BITS-1:0];
+        end
       end
-
-      assign target[port][queue] = value;
     end
   end
 

@@ -25,30 +25,21 @@ module afd_fair_depth
   end
 
   // LATEST-DEPTH ARRAY
-  // Each entry runs on its own gated clock, which rises only for a report of
-  // its queue or for the reset.
+  // Each group of four queues shares a gated clock, which rises only for a
+  // lane report of one of its queues or for the reset. Each entry keeps its
+  // own load, and lanes are applied in ascending order, so the highest lane
+  // on a queue wins.
+  localparam int GROUP_QUEUES = 4;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_queue
+    for (genvar group = 0; group < QUEUES_PER_PORT / GROUP_QUEUES; group++) begin : g_group
       logic [PORTS-1:0]      hit;
       logic                  enable;
-      logic                  entry_clk;
-      logic [DEPTH_BITS-1:0] report;
-      logic [DEPTH_BITS-1:0] value;
+      logic                  group_clk;
+      logic [DEPTH_BITS-1:0] value [GROUP_QUEUES];
 
       for (genvar lane = 0; lane < PORTS; lane++) begin : g_lane
-        assign hit[lane] = lane_valid[lane] && lane_queue[lane] == GLOBAL_QUEUE_BITS'(port * 16 + queue);
-      end
-
-      // Lanes are applied in ascending order, so the highest lane on a queue
-      // wins. Without a report for this queue the data stays at zero, so the
-      // entry's data pins do not follow the lanes.
-      always_comb begin
-        report = '0;
-        for (int lane = 0; lane < PORTS; lane++) begin
-          if (hit[lane]) begin
-            report = lane_depth[lane];
-          end
-        end
+        assign hit[lane] = lane_valid[lane] && lane_queue[lane][5:2] == 4'(port * 4 + group);
       end
 
       assign enable = !rst_n || |hit;
@@ -57,14 +48,26 @@ module afd_fair_depth
         .clk      (clk),
         .enable   (enable),
         .scan_en  (scan_en),
-        .gated_clk(entry_clk)
+        .gated_clk(group_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        value <= rst_n ? report : '0;
+      always_ff @(posedge group_clk) begin
+        for (int entry = 0; entry < GROUP_QUEUES; entry++) begin
+          if (!rst_n) begin
+            value[entry] <= '0;
+          end else begin
+            for (int lane = 0; lane < PORTS; lane++) begin
+              if (lane_valid[lane] && lane_queue[lane] == GLOBAL_QUEUE_BITS'(port * 16 + group * GROUP_QUEUES + entry)) begin
+                value[entry] <= lane_depth[lane];
+              end
+            end
+          end
+        end
       end
 
-      assign depth[port][queue] = value;
+      for (genvar entry = 0; entry < GROUP_QUEUES; entry++) begin : g_entry
+        assign depth[port][group * GROUP_QUEUES + entry] = value[entry];
+      end
     end
   end
 
