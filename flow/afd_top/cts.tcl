@@ -96,6 +96,21 @@ dict for {name net} $branches {
 set register_root [clock_buffer clk_registers $trunk_cell $hub [expr {$channel_x + 2.0}] [expr {$hub_y + 1.5}]]
 clock_move_sinks $registers $register_root
 
+# The nets behind the top's clock gates get trees first, so that the
+# register tree is then balanced with their latency behind each gate.
+set gated_nets {}
+foreach iterm [$register_root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "Clock: [llength $gated_nets] gated nets under the register tree"
+clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none \
+  -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 -max_slew 50
+
 # A leaf cluster took a register from the far side of u_fair, 58 um from its
 # buffer, and the wire round u_fair broke sign-off's 60 ps clock slew at TT.
 # Clusters span 40 um at most.

@@ -62,13 +62,23 @@ proc scan_chain_lengths {chains} {
   return $lengths
 }
 
-# Clock net at a flop's clock pin, before the tree is built.
+# Clock net at a flop's clock pin, before the tree is built, followed
+# through clock gates to the clock that feeds them.
 proc scan_flop_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return ""
+  while {$net ne "NULL"} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return [$net getName]
+    }
+    set net [[$gate findITerm CLK] getNet]
   }
-  return [$net getName]
+  return ""
 }
 
 # A synchronizer's first stage goes into the chain right before its second
