@@ -117,13 +117,14 @@ module afd_top_intake
     in_tuple <= pin_tuple;
     in_length <= pin_length;
     in_queue <= pin_queue;
-    in_handle <= pin_handle;
     in_sample <= sample_next[31:16] < sample_probability;
     in_random <= random_next[31:16];
   end
 
-  // The scrubbers read the epoch in every cycle.
+  // The handle reaches the verdict pins 18 cycles later whether or not a
+  // descriptor came with it, and the scrubbers read the epoch in every cycle.
   always_ff @(posedge clk) begin
+    in_handle <= pin_handle;
     in_epoch <= epoch;
   end
 
