@@ -2,7 +2,7 @@ source flow/common/settings.tcl
 source flow/common/timing.tcl
 source flow/common/outline.tcl
 source flow/common/top_clock.tcl
-source flow/common/top_hold.tcl
+source flow/common/hold.tcl
 
 read_corner_libraries {SS FF}
 foreach corner {SS FF} {

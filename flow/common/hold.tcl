@@ -1,7 +1,8 @@
 # HOLD REPAIR
-# The input ports need 50 to 80 ps each at FF, since their early budget is 0
-# against the registers' mean arrival. The kit's HB delay cells give about
-# 1.7 times the delay of BUFx2 per unit area there. The dont-use list bars
+# The top's input ports need 50 to 80 ps each at FF, since their early budget
+# is 0 against the registers' mean arrival, and afd_fair's scan inputs between
+# banks behind different clock gates need as much. The kit's HB delay cells
+# give about 1.7 times the delay of BUFx2 per unit area there. The dont-use list bars
 # them only among the fractional-drive cells, so they are freed for hold
 # repair alone and barred again after it.
 proc repair_hold {margin} {
