@@ -53,10 +53,14 @@ check-cases:
 # make drc-seeds LEVEL=afd_top SEEDS="1 2 3" runs the command's drc once for each seed, each into a folder of
 # its own, skips a seed whose report is already there, and tabulates the windows seen so far. LEVEL names the
 # sign-off configuration (afd_port_lp); DRC_DEF is the layout that it checks, by default that of the level that
-# the configuration names, and DRC_CELLS may name a list of cells to count in the tiles seen.
+# the configuration names, and DRC_CELLS may name a list of cells to count in the tiles seen. The table also
+# gives the share seen of each region of the floorplan, whose macro and partition outlines come from the LEFs
+# that the GDS is streamed with and, at the top, from the partitions' views.
 DRC_DIR := $(BUILD)/drc
 SEEDS ?= 1
 DRC_DEF ?= $(BUILD)/$(LEVEL:_lp=)/final.def
+DRC_LEFS ?= $(PARTITION_LEFS)
+DRC_PARTITION_LEFS ?= $(if $(filter afd_top%,$(LEVEL)),$(foreach block,$(PNR_PARTITIONS),$(call view_prefix,$(block)).lef))
 .PHONY: drc-seeds
 drc-seeds:
 	@test -n "$(LEVEL)" || { echo "drc-seeds needs LEVEL"; exit 1; }
@@ -68,5 +72,6 @@ drc-seeds:
 	      > $(DRC_DIR)/$(LEVEL)/seed$$seed.log 2>&1 || status=1; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_coverage.py --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS)) \
+	  $(foreach file,$(DRC_LEFS),--lef $(file)) $(foreach file,$(DRC_PARTITION_LEFS),--partition-lef $(file)) \
 	  $$(ls -d $(DRC_DIR)/$(LEVEL)/seed* | grep -v '\.log$$' | sort -V) || status=1; \
 	exit $$status
