@@ -38,5 +38,9 @@ set_input_delay {*}$core_edge -min -40 [get_ports rst_n]
 set scan_input_late [expr {0.58 * $period}]
 set_input_delay {*}$core_edge -max $scan_input_late [get_ports {scan_in*}]
 set_input_delay {*}$core_edge -min -40 [get_ports {scan_in*}]
-set_output_delay {*}$core_edge -max $output_late [get_ports {scan_out*}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out*}]
+# The scan outputs end chains at the top's south-edge pins, whose own budget takes 0.42 of the period, or feed the
+# next segment across the die, so they leave the top 0.62 of the period. The top's path from them is short at the
+# early side (15.8 ps under the mean edge at FF in run 029), so they hold 40 ps past the edge, as the read data do.
+set scan_output_late [expr {0.62 * $period}]
+set_output_delay {*}$core_edge -max $scan_output_late [get_ports {scan_out*}]
+set_output_delay {*}$core_edge -min -40 [get_ports {scan_out*}]
