@@ -42,6 +42,39 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# DEPTH ARRAY
+# The bench drives afd_top, so the top's RTL is listed.
+[[extra_bench]]
+top = "depth_tb"
+files = [
+  "rtl/afd_sync.sv",
+  "rtl/afd_reset_sync.sv",
+  "rtl/afd_sram_256x64.sv",
+  "rtl/afd_port_config.sv",
+  "rtl/afd_port_divider.sv",
+  "rtl/afd_port_hash.sv",
+  "rtl/afd_port_intake.sv",
+  "rtl/afd_port_lookup.sv",
+  "rtl/afd_port_queues.sv",
+  "rtl/afd_port_scrub.sv",
+  "rtl/afd_port_sweep.sv",
+  "rtl/afd_port_table.sv",
+  "rtl/afd_port_update.sv",
+  "rtl/afd_port_verdict.sv",
+  "rtl/afd_port.sv",
+  "rtl/afd_top_broadcast.sv",
+  "rtl/afd_top_crossing_core.sv",
+  "rtl/afd_top_crossing_mgmt.sv",
+  "rtl/afd_top_depth.sv",
+  "rtl/afd_top_epoch.sv",
+  "rtl/afd_top_intake.sv",
+  "rtl/afd_top_registers.sv",
+  "rtl/afd_top_verdict.sv",
+  "rtl/afd_top.sv",
+  "tests/depth/depth_tb.sv",
+]
+plusargs = ["+test=lanes"]
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
