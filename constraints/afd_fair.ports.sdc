@@ -23,8 +23,11 @@ set_output_delay {*}$core_edge -min -80 $broadcast
 set configuration_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core_edge -max $input_late $configuration_in
 set_input_delay {*}$core_edge -min -40 $configuration_in
+# The register block needed up to 480 ps from the read data at SS once this partition's clock came 20 ps later
+# in the top (run 029), so the read data leave the top 0.62 of the period.
 set configuration_out [get_ports {cfg_ack cfg_rdata*}]
-set_output_delay {*}$core_edge -max $output_late $configuration_out
+set configuration_output_late [expr {0.62 * $period}]
+set_output_delay {*}$core_edge -max $configuration_output_late $configuration_out
 set_output_delay {*}$core_edge -min -40 $configuration_out
 
 # synchronous reset from the top's synchronizer

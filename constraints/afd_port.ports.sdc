@@ -43,7 +43,11 @@ set_input_delay {*}$core_edge -max $crossing_input_late [get_ports rst_n]
 set_input_delay {*}$core_edge -min -40 [get_ports rst_n]
 
 # scan chains
-set_input_delay {*}$core_edge -max $input_late [get_ports {scan_in*}]
+# The scan inputs come from the top's south-edge pins or from the previous segment across the die: the top's
+# routed layout needed up to 499 ps at SS once afd_fair's clock came 20 ps later (run 029), so they leave the top
+# 0.62 of the period.
+set scan_input_late [expr {0.62 * $period}]
+set_input_delay {*}$core_edge -max $scan_input_late [get_ports {scan_in*}]
 set_input_delay {*}$core_edge -min -40 [get_ports {scan_in*}]
 # The scan outputs end chains at the top's south-edge pins, whose own budget takes 0.42 of the period, or feed the
 # next segment across the die: the top's routed layout needed up to 504 ps from them at SS (run 029), so they leave

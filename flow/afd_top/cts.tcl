@@ -123,12 +123,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LATENCY AIMS
-# Partition clock pins at 250 ps (afd_port) and 280 ps (afd_fair), the top's
+# Partition clock pins at 250 ps (afd_port) and 300 ps (afd_fair), the top's
 # registers at 450 ps on average, all at SS. The east ports sit farthest from
 # the descriptor pins on the west edge, and their descriptor wires detour
 # round u_fair when the lower spine gap is full, so their clock comes 30 ps
-# later. Their own outputs go east and keep ample setup.
-set aims {u_port0 250 u_port1 280 u_port2 250 u_port3 280 u_fair 280}
+# later. Their own outputs go east and keep ample setup. With release 1.2's
+# gates the SRAM clock pins of the east ports arrive up to 510 ps (midway
+# between early and late), and afd_fair's registers, the earliest sinks of
+# the block, 402 ps at an aim of 280 ps: the flat skew came to 108 ps over
+# the limit of 100, so afd_fair's pin comes 20 ps later.
+set aims {u_port0 250 u_port1 280 u_port2 250 u_port3 280 u_fair 300}
 dict for {name aim} $aims {
   set added [clock_delay_to [dict get $branches $name] $aim $delay_cell \
     [list clock_arrival $name/clk]]
