@@ -175,8 +175,9 @@ module afd_fair_config
   assign target_write = register_write && group == FAIR_TARGET[11:8] && queue_mapped;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic enable;
-    logic port_clk;
+    logic                  enable;
+    logic                  port_clk;
+    logic [DEPTH_BITS-1:0] value [QUEUES_PER_PORT];
 
     assign enable = !rst_n || (target_write && access_queue[5:4] == 2'(port));
 
@@ -190,12 +191,14 @@ module afd_fair_config
     always_ff @(posedge port_clk) begin
       for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
         if (!rst_n) begin
-          target[port][queue] <= '0;
+          value[queue] <= '0;
         end else if (target_write && access_queue == GLOBAL_QUEUE_BITS'(port * 16 + queue)) begin
-          target[port][queue] <= pending_wdata[DEPTH_BITS-1:0];
+          value[queue] <= pending_wdata[DEPTH_BITS-1:0];
         end
       end
     end
+
+    assign target[port] = value;
   end
 
   // The loop and the register accesses share this read port, as they do the
