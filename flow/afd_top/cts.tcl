@@ -124,21 +124,23 @@ estimate_parasitics -placement
 
 # LATENCY AIMS
 # Partition clock pins at 250 ps (afd_port) and 300 ps (afd_fair), the top's
-# registers at 450 ps on average, all at SS. The east ports sit farthest from
+# registers at 460 ps on average, all at SS. The east ports sit farthest from
 # the descriptor pins on the west edge, and their descriptor wires detour
 # round u_fair when the lower spine gap is full, so their clock comes 30 ps
 # later. Their own outputs go east and keep ample setup. With release 1.2's
 # gates the SRAM clock pins of the east ports arrive up to 510 ps (midway
 # between early and late), and afd_fair's registers, the earliest sinks of
 # the block, 402 ps at an aim of 280 ps: the flat skew came to 108 ps over
-# the limit of 100, so afd_fair's pin comes 20 ps later.
+# the limit of 100, so afd_fair's pin comes 20 ps later. The top's registers
+# were then the earliest late arrivals (439.8 ps against the SRAM pins'
+# 544.6 ps, 104.8 ps apart), so they come 10 ps later than in release 1.1.
 set aims {u_port0 250 u_port1 280 u_port2 250 u_port3 280 u_fair 300}
 dict for {name aim} $aims {
   set added [clock_delay_to [dict get $branches $name] $aim $delay_cell \
     [list clock_arrival $name/clk]]
   puts [format "Clock %s: %d delay buffers, pin at %.1f ps" $name $added [clock_arrival $name/clk]]
 }
-set added [clock_delay_to $register_root 450 $delay_cell {lindex [clock_register_arrivals clk] 0}]
+set added [clock_delay_to $register_root 460 $delay_cell {lindex [clock_register_arrivals clk] 0}]
 lassign [clock_register_arrivals clk] mean least largest count
 puts [format "Clock registers: %d delay buffers, %d pins at %.1f ps mean, %.1f to %.1f" \
   $added $count $mean $least $largest]

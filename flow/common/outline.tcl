@@ -81,3 +81,26 @@ proc partition_taps {} {
   tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2.0 -halo_width_y 2.0
 }
+
+# RELEASED PINS
+# A pin of a released layout, set in the database with its exact shape in
+# database units: the pin placer's own command centres a pin on a point and
+# rounds an odd-sized shape up by one unit.
+proc released_pin {name layer_name x1 y1 x2 y2 status} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name for a released pin"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "no layer $layer_name for pin $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  # DEF's FIXED is the database's FIRM
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+}
