@@ -8,14 +8,11 @@ behaviour are specified in the interface document. These notes give what
 the chip needs around the block: the clock latency to match, the port
 budgets, where the pins are, the power grid and the scan chains.
 
-The figures are those of release 1.1 (run 028). Its top is release 1.0's
-layout, from run 022, which rebuilt every level from a clean checkout, and
-its ``afd_port`` is release 1.0's with the functional patch and the area
-recovery of section "Changes in release 1.1". Where the ECO moved a figure
-of the partition or of the block, the figure here is run 028's. The top's clock tree was then built again, with register
-clusters of at most 40 um, and routed anew from the same placement. The
-layout, the hand-off views, the sign-off runs and the project's own checks
-of the top are those of that final top. Figures that rest on the timing of
+Release 1.2 (run 029) is the current release. Its figures are in section
+"Changes in release 1.2" where they differ from release 1.1's; the tables
+of the other sections give release 1.1's layouts (run 028), and each
+build's hand-off writes its own clock latency table
+(``build/handoff/clock_latency.tsv``). Figures that rest on the timing of
 the SRAM and register-file macros are estimates, because the kit gives
 those macros a typical Liberty view only. Among them are the partitions'
 Liberty views and every slack on a path through a macro.
@@ -592,3 +589,36 @@ recovery on the patched layout. For a chip that has already placed release
   grows from 773 to 797 flops and keeps its polarity, so the top's chains
   2, 4, 12 and 14 grow by 24 each (section "Scan"). The recovery changed
   no chain.
+Changes in release 1.2
+----------------------
+
+Release 1.2 cuts the engine's workload power with clock gates (plan,
+section "Power") and lays out every level again from its RTL. The function
+at every pin is release 1.1's in every cycle. For a chip that has already
+placed release 1.1:
+
+- Every level keeps its outline, its pins with their layers, shapes and
+  order, and the top its floorplan and macro places: each floorplan sets
+  the released pins from ``flow/LEVEL/pins.tcl``, written from release
+  1.1's layouts, and the partitions start from their released dies.
+- The LEF abstracts of ``afd_port`` and ``afd_fair`` keep their sizes and
+  pins; their obstructions follow the new cells and wires.
+- The Liberty views of both partitions are new. At SS, ``afd_port``'s
+  clock-to-output grew by up to 54 ps (``cfg_rdata[11]``, ``out_handle``)
+  and its setup and hold requirements by up to 42 ps; at FF by up to 24 ps
+  and 17 ps. ``afd_fair``'s clock-to-output fell by up to 64 ps at SS
+  (``cfg_rdata``) and 30 ps at FF (``fs_share``), and its requirements
+  moved by up to 46 ps at SS and 27 ps at FF. Each figure compares the
+  first table value of an arc with release 1.1's (``scripts/compare_views.py``
+  on run 028's and run 029's views).
+- Budgets: ``afd_port``'s scan inputs and outputs and ``afd_fair``'s scan
+  outputs and read data now leave the top 0.62 of the period, and both
+  partitions' scan outputs hold 40 ps past their mean edge (section
+  "Partition budgets"). The other budgets keep their values.
+- The top's clock tree gives ``afd_fair``'s clock pin 300 ps at SS (280 ps
+  in release 1.1) and its own registers 460 ps on average (450 ps), and
+  builds the nets behind the top's own clock gates first.
+- The GDS, netlists, SPEF, SDC files and clock latency figures of every
+  level are new (section "Hand-off views").
+- Every gate's test enable is ``scan_en``, so shift mode clocks every flop
+  as before; the chains are stitched again by location.

@@ -198,9 +198,10 @@ at the top's pins. The logic of stage n works in the cycle before.
    * - 5
      - posted SRAM writes
    * - 5 to 12
-     - divider, two quotient bits a stage
+     - divider, two quotient bits a stage, each pair compared with the
+       matching two bits of the draw as it is known
    * - 13
-     - drop compare
+     - drop bit from the last stage's compare flags
    * - 14
      - output register
 
@@ -319,6 +320,12 @@ updated counter and fair the share of the descriptor's queue read in stage
 one division a cycle. The drop bit is::
 
     drop = hit and rate > fair and draw >= q
+
+The compare of draw and q runs a digit at a time beside the division: each
+stage compares its two new quotient bits with the same two bits of the
+draw, and two flags keep whether the draw is already known to be below or
+above q. Only those flags travel on, so the quotient itself is never
+registered whole.
 
 Misses, sweep bypasses, protocol errors and queue errors give drop 0. A
 share of 2^24 - 1, the reset value, never drops.
@@ -655,18 +662,21 @@ budget check holds each share to what the top's routed layout needs (runs
    * - Partition pins
      - Late budget (top's share)
      - Early budget
-   * - ``afd_port`` ``in_*``, ``fs_*``, scan inputs
+   * - ``afd_port`` ``in_*``, ``fs_*``
      - 0.58 T (487 ps)
      - -40 ps
-   * - ``afd_port`` ``cfg_*`` inputs, ``rst_n``
+   * - ``afd_port`` ``cfg_*`` inputs, ``rst_n``, scan inputs
      - 0.62 T (521 ps)
      - -40 ps
    * - ``afd_port`` ``cfg_ack``, ``cfg_rdata``
      - 0.70 T (588 ps)
      - -40 ps
-   * - ``afd_port`` ``out_*``, scan outputs
+   * - ``afd_port`` ``out_*``
      - 0.55 T (462 ps)
-     - -80 ps for ``out_*``, 0 for scan
+     - -80 ps
+   * - ``afd_port`` scan outputs
+     - 0.62 T (521 ps)
+     - -40 ps
    * - ``afd_fair`` inputs other than scan
      - 0.55 T
      - -40 ps
@@ -677,8 +687,12 @@ budget check holds each share to what the top's routed layout needs (runs
      - 0.55 T
      - -80 ps
    * - ``afd_fair`` ``cfg_ack``, ``cfg_rdata``, scan outputs
-     - 0.55 T
-     - -40 ps, 0 for scan
+     - 0.62 T (521 ps)
+     - -40 ps
+
+Release 1.2 widened the scan budgets and ``afd_fair``'s read data, once the
+levels' budget check read the scan pins and ``afd_fair``'s clock pin came
+20 ps later in the top (run 029).
 
 An early input budget of -40 ps leaves 40 ps of latency mismatch at the
 fast corner for the receiving partition to repair locally. A negative early
@@ -774,36 +788,45 @@ Budget
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 44
+   :widths: 20 11 11 12 46
 
    * - Level
      - 1.1 (mW)
      - 1.2 budget (mW)
+     - 1.2 measured (mW, run 029)
      - Measures
    * - ``afd_port``
      - 36.48
      - 33.5
+     - 32.79
      - pipeline data registers on clocks gated by the stage's valid; divider
        compare a digit at a time; configuration, broadcast and sweep
        registers gated by their loads
    * - ``afd_fair``
      - 16.93
      - 9.0
-     - register file read and write clocks gated by their enables; one gate
-       for each depth and target entry; loop datapath stages gated by a
-       visit; settings registers gated by their writes
+     - 6.40
+     - register file read and write clocks gated by their enables; a gate
+       for each port's targets and each group of four depth entries; loop
+       datapath on a gate open while a pass is in the pipeline; settings
+       registers gated by their writes; hold repair with delay cells
    * - Top's own cells
      - 10.65
      - 11.0
-     - intake tuple and handle registers gated by the descriptor's valid;
-       seeds and settings gated by their writes
+     - 8.02
+     - intake registers and LFSRs gated by the descriptor's valid or a seed
+       write; settings, configuration bus, crossing data, verdict counters
+       and epoch timer gated by their loads
    * - Engine
      - 173.51
      - 154.0
+     - 145.56
      - 4 x ``afd_port`` + ``afd_fair`` + top
 
 Each partition's budget is held by its own sign-off run; the engine's by
-the top's run against the goal of 156.0 mW.
+the top's run against the goal of 156.0 mW. Run 029 gives what each
+measure saved, and ``runs/power/release_1.2.txt`` the breakdown of release
+1.2 in the same form as release 1.1's.
 
 Clock gates
 ~~~~~~~~~~~

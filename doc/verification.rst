@@ -525,6 +525,67 @@ every queue.
        equivalent itself and drew another in its place, so that run's
        draw of the partition caught 30 of 30 and 20 of 20
 
+Release 1.2
+-----------
+
+Release 1.2 puts registers behind clock gates and changes no value at the
+pins, so it is judged on the same locked benches. Gating adds two kinds of
+mutant that no output can show: an enable held high only opens a gate more
+often, and a gate's test enable held low only matters in shift. The mutants
+check proves such mutants equivalent and draws others in their place, as
+long as its prover can model the design.
+
+``afd_fair``'s draw falls on the latest-depth array, whose entries are now
+loaded in groups behind their own gates. The locked bench does not report
+and read back the depth of every queue, and caught 23 of 30. A bench of its
+own, ``depth_tb`` (``tests/depth/depth_tb.sv``, one run ``+test=lanes``,
+16,958 cycles), drives ``afd_top`` and:
+
+- reads ``DEPTH[g]`` of all 64 queues after reset and expects 0;
+- has each lane be the highest valid lane on every queue once, then two to
+  four lanes report one queue in a cycle with lower lanes sending other
+  depths, and then values that set and clear every bit, reading all 64
+  registers back after each phase;
+- asserts ``rst_n`` again while all four lanes report, and expects every
+  ``DEPTH[g]`` to read 0.
+
+It was seen failing on three faulty copies of ``afd_fair_depth.sv``: a
+queue resetting to 0x80, lane 2 ignored for four queues, and the lowest
+lane winning. With it the draw catches 28 of 30 and 20 of 20 (run 029); on
+the locked bench alone, which is what a release run counts, 26 of 30 and
+19 of 20. Two survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no pin shows it
+   * - ``afd_fair_depth.sv``: the reset stuck at 1 in one entry's reset
+       arm
+     - the entry can then take a lane's report at the array's first reset
+       edge only; the top's reset synchronizer holds the reset for at least
+       two more edges and the top drops reports from the reset on, so the
+       next edge clears it. Proved on the synchronizer, the depth
+       registers and the partition's reset flop, outside the repository.
+   * - ``afd_fair_datapath.sv``: ``valid[0]`` stuck at 0 in ``busy``
+     - stage 0 alone holds a visit only while the next visit is being
+       issued, which keeps the gate open anyway (proved outside the
+       repository on release 1.2's RTL).
+
+``afd_port``'s draw catches 27 of 30 and 19 of 20 (run 029). Its survivors
+are bit 28 of a packet counter, which no short run reaches, two scrubber
+terms that release 1.1 also left, and, in the control draw, a read request
+held in an SRAM's enable, which only adds reads that nothing uses.
+``afd_top``'s draw catches 28 of 30 and 17 of 20 (run 029). One survivor of its control
+draw lies in release 1.2's new code: ``below[2]`` of ``u_port1``'s divider
+held at 1 where it clears ``above``. It changes the drop bit only when the
+draw and the quotient agree in their top four bits, the draw's third
+two-bit digit is the larger and a later digit of the draw the smaller, and
+no run reaches that case on port 1; the test it
+calls for, a run of quotient edges on every port, was not written in this
+release.
+
 Known weaknesses
 ----------------
 

@@ -92,3 +92,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-21,afd_top_eco,signoff,+49.8,0,+3.9,0,0,2070.7,clean make signoff --record at 44df956; SIGNOFF PASS; frozen against release 1.0's top all 0; flat setup SS +7.4 and hold FF +4.1; every own check passes
 028,2026-12-21,afd_port_eco,drc,,,,,0,,DRC seeds 1-6 on release 1.1 with recovery (run 028 build) cover 60.7% of 117 tiles; no marker
 028,2026-12-21,afd_top_eco,drc,,,,,0,,DRC seeds 1-2 on release 1.1 with recovery (run 028 build) cover 28.6% of 650 tiles; no marker
+029,2026-12-22,afd_port_lp,signoff,+6.2,0,+12.8,0,0,2546.6,release 1.2 clean make signoff --record at 9481dc8; SIGNOFF PASS; power 32.79 mW (release 1.1 36.48)
+029,2026-12-22,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.2 clean make signoff --record at 9481dc8; SIGNOFF PASS; power 6.40 mW (release 1.1 16.93)
+029,2026-12-22,afd_top_lp,signoff,+41.4,0,+6.7,0,0,2162.0,release 1.2 clean make signoff --record at 9481dc8; SIGNOFF PASS with the power goal; engine 145.56 mW (release 1.1 173.51); flat setup SS +17.3 and hold FF +6.2; insertion 546.8; skew 97.0; every own check passes
+029,2026-12-22,afd_top_lp,signoff,+41.9,0,+6.0,0,0,,first clean make signoff at eab6c4b; SIGNOFF PASS at all three levels (engine 145.65 mW) but own checks failed: 62 of 108 depth pins one unit past the north edge and flat skew 104.8 ps; superseded by 9481dc8

@@ -14,6 +14,21 @@ afd_fair,setup_slack_ns,0.025632
 afd_fair,synth_cells,15850
 afd_fair,timed_endpoints,14688
 afd_fair,wire_length_um,104539
+afd_fair_lp,bench_cycles,14814
+afd_fair_lp,bench_latency_cycles,18
+afd_fair_lp,bench_verdicts_per_kcycle,2000
+afd_fair_lp,cell_area_um2,2804.61
+afd_fair_lp,core_area_um2,5663.46
+afd_fair_lp,die_area_um2,6021.87
+afd_fair_lp,excepted_endpoints,0
+afd_fair_lp,exceptions,2
+afd_fair_lp,hold_slack_ns,0.011556
+afd_fair_lp,period_ns,0.84
+afd_fair_lp,power_mw,6.40119
+afd_fair_lp,setup_slack_ns,0.024606
+afd_fair_lp,synth_cells,16047
+afd_fair_lp,timed_endpoints,14738
+afd_fair_lp,wire_length_um,100625
 afd_port,bench_cycles,10617
 afd_port,bench_latency_cycles,14
 afd_port,bench_verdicts_per_kcycle,500
@@ -44,6 +59,21 @@ afd_port_eco,setup_slack_ns,0.010284
 afd_port_eco,synth_cells,14201
 afd_port_eco,timed_endpoints,13302
 afd_port_eco,wire_length_um,99734.3
+afd_port_lp,bench_cycles,10628
+afd_port_lp,bench_latency_cycles,14
+afd_port_lp,bench_verdicts_per_kcycle,500
+afd_port_lp,cell_area_um2,2546.62
+afd_port_lp,core_area_um2,9801.96
+afd_port_lp,die_area_um2,10248
+afd_port_lp,excepted_endpoints,0
+afd_port_lp,exceptions,2
+afd_port_lp,hold_slack_ns,0.012833
+afd_port_lp,period_ns,0.84
+afd_port_lp,power_mw,32.7846
+afd_port_lp,setup_slack_ns,0.006183
+afd_port_lp,synth_cells,13969
+afd_port_lp,timed_endpoints,12818
+afd_port_lp,wire_length_um,90288.5
 afd_top,bench_cycles,14814
 afd_top,bench_latency_cycles,18
 afd_top,bench_verdicts_per_kcycle,2000
@@ -78,3 +108,21 @@ afd_top_eco,synth_cells,7903
 afd_top_eco,throughput_mpps,2380.95
 afd_top_eco,timed_endpoints,13104
 afd_top_eco,wire_length_um,213203
+afd_top_lp,bench_cycles,14814
+afd_top_lp,bench_latency_cycles,18
+afd_top_lp,bench_verdicts_per_kcycle,2000
+afd_top_lp,cell_area_um2,2162.01
+afd_top_lp,core_area_um2,62366
+afd_top_lp,die_area_um2,63482.1
+afd_top_lp,energy_pj_per_verdict,61.1361
+afd_top_lp,excepted_endpoints,352
+afd_top_lp,exceptions,10
+afd_top_lp,hold_slack_ns,0.00668
+afd_top_lp,max_delays_ns,0.84
+afd_top_lp,period_ns,0.84
+afd_top_lp,power_mw,145.562
+afd_top_lp,setup_slack_ns,0.041385
+afd_top_lp,synth_cells,7893
+afd_top_lp,throughput_mpps,2380.95
+afd_top_lp,timed_endpoints,13132
+afd_top_lp,wire_length_um,217753
