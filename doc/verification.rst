@@ -579,12 +579,27 @@ terms that release 1.1 also left, and, in the control draw, a read request
 held in an SRAM's enable, which only adds reads that nothing uses.
 ``afd_top``'s draw catches 28 of 30 and 17 of 20 (run 029). One survivor of its control
 draw lies in release 1.2's new code: ``below[2]`` of ``u_port1``'s divider
-held at 1 where it clears ``above``. It changes the drop bit only when the
-draw and the quotient agree in their top four bits, the draw's third
-two-bit digit is the larger and a later digit of the draw the smaller, and
-no run reaches that case on port 1; the test it
-calls for, a run of quotient edges on every port, was not written in this
-release.
+held at 1 where it clears ``above``. In the mutated netlist that term
+compares bits [3:2] of its stage's draw register, which only the seventh
+digit's stage keeps, so the index counts from the last stage and the fault
+cuts the seventh digit's ``above`` term (read from the netlist, not run on
+a faulty copy). It changes the drop bit only when the draw and the
+quotient agree in their top twelve bits, the draw's seventh digit is the
+larger and its eighth the smaller, about one candidate in 30,000, and no
+run reaches that case on port 1.
+
+A further bench, ``divider_tb`` (``tests/divider/divider_tb.sv``, one run,
+14,080 cycles), drives ``afd_top`` with eight flows a port against six
+loop shares and checks every verdict against the model. It counts the
+verdicts whose draw meets the quotient in its top two digits and passes it
+at the third with a later digit the other way, and fails below 20 a port
+(run 030: 67 to 92). It was seen failing on three faulty copies of
+``afd_port_divider.sv`` (the third digit's ``above`` term cut in every
+port and in port 1 alone, and the fifth digit's). It counts for the
+sign-off draw but does not catch the survivor, which stays open. The test
+it calls for steers each packet's length from the predicted draw and the
+flow's counter so that the quotient falls where the seventh digit decides,
+and was not written.
 
 Known weaknesses
 ----------------

@@ -96,3 +96,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-22,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.2 clean make signoff --record at 9481dc8; SIGNOFF PASS; power 6.40 mW (release 1.1 16.93)
 029,2026-12-22,afd_top_lp,signoff,+41.4,0,+6.7,0,0,2162.0,release 1.2 clean make signoff --record at 9481dc8; SIGNOFF PASS with the power goal; engine 145.56 mW (release 1.1 173.51); flat setup SS +17.3 and hold FF +6.2; insertion 546.8; skew 97.0; every own check passes
 029,2026-12-22,afd_top_lp,signoff,+41.9,0,+6.0,0,0,,first clean make signoff at eab6c4b; SIGNOFF PASS at all three levels (engine 145.65 mW) but own checks failed: 62 of 108 depth pins one unit past the north edge and flat skew 104.8 ps; superseded by 9481dc8
+030,2026-12-22,afd_port_lp,signoff,+6.2,0,+12.8,0,0,2546.6,release 1.2 clean make signoff at e030767 on a replaced machine; SIGNOFF PASS; record check 17 of 17 equal to run 029
+030,2026-12-22,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.2 clean make signoff at e030767 on a replaced machine; SIGNOFF PASS; record check 17 of 17 equal to run 029
+030,2026-12-22,afd_top_lp,signoff,+41.4,0,+6.7,0,0,2162.0,release 1.2 clean make signoff at e030767 on a replaced machine; SIGNOFF PASS with the power goal (145.56 mW); record check 20 of 20; every own check passes
+030,2026-12-22,afd_top_lp,mutants,,,,,,,divider bench added: bench coverage and mutants PASS (--only); the divider survivor still survives (seventh digit not reached)

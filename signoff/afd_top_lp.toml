@@ -37,6 +37,13 @@ gds = "build/afd_fair/final.gds"
 lib = { slow = "build/afd_fair/views/afd_fair_SS.lib", typical = "build/afd_fair/views/afd_fair_TT.lib", fast = "build/afd_fair/views/afd_fair_FF.lib" }
 report = "build/signoff/afd_fair_lp/report.json"
 
+# QUOTIENT EDGES
+# Draws that meet the quotient in their top two digits on every port, checked against the model.
+[[extra_bench]]
+top = "divider_tb"
+files = ["model/afd_model.sv", "tests/divider/divider_tb.sv"]
+plusargs = ["+test=divider"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
