@@ -75,8 +75,8 @@ What was not done
   packet's length from the predicted draw and the flow's counter so that
   the quotient lands in the wanted interval. It was not written, and the
   survivor stays open.
-- CI was not run at the commit that adds the bench. The extra bench's
-  checks were run by the ``--only`` run above.
+- CI ran after this record was written, at ``867ef4c``, which adds the bench: 14 steps
+  passed, 0 failed.
 - The whole sign-off was not run again with the extra bench. It changes
   only the bench, coverage and mutant checks, which the ``--only`` run
   judged.
