@@ -44,6 +44,14 @@ top = "divider_tb"
 files = ["model/afd_model.sv", "tests/divider/divider_tb.sv"]
 plusargs = ["+test=divider"]
 
+# BUSY WAY
+# Two flows keep one way busy past its scrubber's wait: an insertion and an update in that stretch, checked
+# against the model.
+[[extra_bench]]
+top = "busy_way_tb"
+files = ["model/afd_model.sv", "tests/busy_way/busy_way_tb.sv"]
+plusargs = ["+test=insert", "+test=update"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
