@@ -26,7 +26,8 @@ package afd_pkg;
   localparam int COUNTER_BITS = 24;
   localparam int SET_BITS = 8;
   localparam int STALE_LAG = 24;                      // lag at which a way is stale
-  localparam int SCRUB_WAIT = 63;                     // busy cycles before a scrubber claims a write
+  localparam int AGE_PERIOD_BITS = 10;                // set ages count periods of 1,024 epochs
+  localparam int AGE_GROUP_SETS = 16;                 // sets behind one clock gate
   localparam int WORD_TAG_LSB = 0;
   localparam int WORD_COUNTER_LSB = 27;
   localparam int WORD_EPOCH_LSB = 51;

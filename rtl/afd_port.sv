@@ -131,11 +131,9 @@ module afd_port
   logic [WAYS-1:0]         scrub_read;
   logic [WAYS-1:0]         scrub_write;
   logic [SET_BITS-1:0]     scrub_position [WAYS];
-  logic [WAYS-1:0]         scrub_claim;
   logic                    post_pending;
   logic                    post_done;
   logic                    post_any;
-  logic [WAYS-1:0]         post_write;
   logic [WAYS-1:0]         idle;
   logic [63:0]             read_data [WAYS];
 
@@ -157,11 +155,9 @@ module afd_port
     .scrub_read       (scrub_read),
     .scrub_write      (scrub_write),
     .scrub_set        (scrub_position),
-    .scrub_claim      (scrub_claim),
     .post_pending     (post_pending),
     .post_done        (post_done),
     .post_any         (post_any),
-    .post_write       (post_write),
     .idle             (idle),
     .read_data        (read_data)
   );
@@ -186,6 +182,7 @@ module afd_port
   logic [WAYS-1:0]         s3_live;
   logic [WAYS-1:0]         s3_stale;
   logic [COUNTER_BITS-1:0] s3_decayed [WAYS+1];
+  logic                    s2_dead;
 
   afd_port_lookup u_lookup (
     .clk              (clk),
@@ -212,7 +209,7 @@ module afd_port
     .flight_tag       (flight_tag),
     .flight_new       (flight_new),
     .flight_invalidate(flight_invalidate),
-    .flight_claimed   (scrub_claim),
+    .s2_dead          (s2_dead),
     .s3_valid         (s3_valid),
     .s3_touch         (s3_touch),
     .s3_protocol_error(s3_protocol_error),
@@ -287,6 +284,21 @@ module afd_port
     .s4_handle        (s4_handle)
   );
 
+  // SET AGES
+  // A set whose last lookup lies two period starts back holds only stale
+  // words, whatever lag their 12-bit epochs give, so no word outlives an
+  // epoch wrap whether or not its scrubber gets a free cycle.
+  afd_port_age u_age (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .epoch   (epoch),
+    .s3_touch(s3_touch),
+    .s3_set  (s3_set),
+    .s2_set  (s2_set),
+    .s2_dead (s2_dead)
+  );
+
   // SCRUBBERS
   logic flight_held;
 
@@ -298,7 +310,6 @@ module afd_port
       .reset      (reset),
       .active     (sweep_done),
       .idle       (idle[way]),
-      .posted     (post_write[way]),
       .epoch      (epoch),
       .read_data  (read_data[way]),
       .s2_touch   (s2_touch),
@@ -310,7 +321,6 @@ module afd_port
       .post_any   (post_any),
       .scrub_read (scrub_read[way]),
       .scrub_write(scrub_write[way]),
-      .claim      (scrub_claim[way]),
       .position   (scrub_position[way])
     );
   end

@@ -29,7 +29,7 @@ module afd_port_lookup
   input  logic [TAG_BITS-1:0]     flight_tag,
   input  logic [WAYS-1:0]         flight_new,
   input  logic [WAYS-1:0]         flight_invalidate,
-  input  logic [WAYS-1:0]         flight_claimed, // ways whose posted write a scrubber takes
+  input  logic                    s2_dead,        // every word of the set is stale, whatever its lag
 
   output logic                    s3_valid,
   output logic                    s3_touch,
@@ -61,15 +61,12 @@ module afd_port_lookup
 
   // IN-FLIGHT WORD
   // The in-flight word decays from its own epoch, so each increment since
-  // it was built halves its counter once more. A way whose posted write is
-  // claimed keeps its memory data. A forwarded hit drops the posted new
-  // word, so the hit path needs no claim mask.
+  // it was built halves its counter once more.
   logic                    flight_set_equal;
   logic [EPOCH_BITS-1:0]   flight_lag;
   logic                    flight_stale;
   logic                    flight_tag_equal;
   logic [WAYS-1:0]         flight_use;
-  logic [WAYS-1:0]         flight_kept;
   logic [WAYS-1:0]         flight_blocks;
   logic                    flight_present;
   logic                    flight_hit;
@@ -80,8 +77,7 @@ module afd_port_lookup
   assign flight_stale = is_stale(flight_lag);
   assign flight_tag_equal = flight_tag == s2_tag;
   assign flight_use = flight_set_equal ? flight_new : '0;
-  assign flight_kept = flight_use & ~flight_claimed;
-  assign flight_blocks = flight_set_equal ? ((flight_new | flight_invalidate) & ~flight_claimed) : '0;
+  assign flight_blocks = flight_set_equal ? (flight_new | flight_invalidate) : '0;
   assign flight_present = |flight_use;
   assign flight_hit = s2_touch & flight_present & ~flight_stale & flight_tag_equal;
   assign flight_decayed = flight_counter >> flight_lag[SHIFT_BITS-1:0];
@@ -107,9 +103,9 @@ module afd_port_lookup
     assign lag = s2_epoch - stored_epoch;
     assign stale = is_stale(lag);
 
-    assign way_live[way] = valid & ~stale & ~flight_blocks[way];
+    assign way_live[way] = valid & ~stale & ~s2_dead & ~flight_blocks[way];
     assign way_hit[way] = s2_touch & way_live[way] & (stored_tag == s2_tag);
-    assign way_stale[way] = valid & stale & ~flight_blocks[way];
+    assign way_stale[way] = valid & (stale | s2_dead) & ~flight_blocks[way];
     assign way_decayed[way] = counter >> lag[SHIFT_BITS-1:0];
   end
 
@@ -175,8 +171,8 @@ module afd_port_lookup
     s3_epoch <= s2_epoch;
     s3_fair <= s2_fair;
     s3_hit_way <= hit_way;
-    s3_live <= way_live | (flight_stale ? '0 : flight_kept);
-    s3_stale <= way_stale | (flight_stale ? flight_kept : '0);
+    s3_live <= way_live | (flight_stale ? '0 : flight_use);
+    s3_stale <= way_stale | (flight_stale ? flight_use : '0);
     s3_decayed[WAYS] <= flight_decayed;
     for (int way = 0; way < WAYS; way++) begin
       s3_decayed[way] <= way_decayed[way];

@@ -1,4 +1,4 @@
-// Scrubber of one way: invalidates stale words in idle or claimed cycles of its memory.
+// Scrubber of one way: invalidates stale words in the memory's idle cycles.
 module afd_port_scrub
   import afd_pkg::*;
 (
@@ -6,7 +6,6 @@ module afd_port_scrub
   input  logic                  reset,
   input  logic                  active,         // the sweep has finished
   input  logic                  idle,           // no descriptor read or write on this way
-  input  logic                  posted,         // a posted write goes to this way
   input  logic [EPOCH_BITS-1:0] epoch,
   input  logic [63:0]           read_data,
 
@@ -20,11 +19,8 @@ module afd_port_scrub
 
   output logic                  scrub_read,
   output logic                  scrub_write,
-  output logic                  claim,          // the posted write to this way is dropped
   output logic [SET_BITS-1:0]   position
 );
-
-  localparam int WAIT_BITS = $clog2(SCRUB_WAIT + 1);
 
   typedef enum logic [1:0] {
     READ  = 2'd0,
@@ -32,9 +28,8 @@ module afd_port_scrub
     WRITE = 2'd2
   } phase_t;
 
-  phase_t               phase;
-  logic                 cancel;
-  logic [WAIT_BITS-1:0] wait_count;             // busy cycles since the last turn
+  phase_t phase;
+  logic   cancel;
 
   // SETS HELD BY DESCRIPTORS
   logic stage2_on_set;
@@ -52,24 +47,11 @@ module afd_port_scrub
   assign lag = epoch - read_data[WORD_EPOCH_LSB +: EPOCH_BITS];
   assign doomed = read_data[WORD_VALID] & (lag >= EPOCH_BITS'(STALE_LAG));
 
-  // TURNS
-  // A way that descriptors write in every write cycle is never idle, so
-  // after SCRUB_WAIT busy cycles the scrubber takes the next cycle with a
-  // posted write to its way. The table then drops that write.
-  logic working;
-  logic waited;
-  logic turn;
-
-  assign working = active & ((phase == READ) | (phase == WRITE));
-  assign waited = wait_count == WAIT_BITS'(SCRUB_WAIT);
-  assign turn = working & (idle | (waited & posted));
-
   // REQUESTS
   // Stage 2 holds the set read in the previous cycle, which is the last
   // read that can fall between the scrubber's read and its write.
-  assign scrub_read = turn & (phase == READ) & ~held;
-  assign scrub_write = turn & (phase == WRITE) & ~cancel & ~stage2_on_set;
-  assign claim = (scrub_read | scrub_write) & ~idle;
+  assign scrub_read = active & (phase == READ) & idle & ~held;
+  assign scrub_write = active & (phase == WRITE) & idle & ~cancel & ~stage2_on_set;
 
   // STATE
   always_ff @(posedge clk) begin
@@ -77,16 +59,10 @@ module afd_port_scrub
       phase <= READ;
       cancel <= 1'b0;
       position <= '0;
-      wait_count <= '0;
     end else if (active) begin
-      if (turn) begin
-        wait_count <= '0;
-      end else if (working && !waited) begin
-        wait_count <= wait_count + 1'b1;
-      end
       case (phase)
         READ: begin
-          if (turn) begin
+          if (idle) begin
             if (held) begin
               position <= position + 1'b1;
             end else begin
@@ -107,7 +83,7 @@ module afd_port_scrub
           end
         end
         WRITE: begin
-          if (turn) begin
+          if (idle) begin
             phase <= READ;
             position <= position + 1'b1;
           end else if (conflict) begin

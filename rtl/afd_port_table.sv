@@ -24,12 +24,10 @@ module afd_port_table
   input  logic [WAYS-1:0]         scrub_read,
   input  logic [WAYS-1:0]         scrub_write,
   input  logic [SET_BITS-1:0]     scrub_set [WAYS],
-  input  logic [WAYS-1:0]         scrub_claim,    // the scrubber takes a posted write cycle
 
   output logic                    post_pending,   // the in-flight register holds writes
   output logic                    post_done,      // they leave in this cycle
   output logic                    post_any,       // and at least one is written
-  output logic [WAYS-1:0]         post_write,     // ways written, before claims
   output logic [WAYS-1:0]         idle,
   output logic [63:0]             read_data [WAYS]
 );
@@ -40,6 +38,7 @@ module afd_port_table
   // that descriptor forwards it and writes the merged word.
   logic            merge;
   logic [WAYS-1:0] post_new;
+  logic [WAYS-1:0] post_write;
 
   assign post_pending = |(flight_new | flight_invalidate);
   assign post_done = post_pending & ~read_request;
@@ -48,15 +47,6 @@ module afd_port_table
   assign post_write = post_new | (post_done ? flight_invalidate : '0);
   assign post_any = |post_write;
   assign idle = (sweep_write | read_request) ? '0 : ~post_write;
-
-  // CLAIMED WAYS
-  // A claimed way loses its part of the posted write for good. A scrubber
-  // write in a claimed cycle stores the new word's fields with the valid
-  // bit clear, which is an invalid word like any other, so only the valid
-  // bit waits for the claim.
-  logic [WAYS-1:0] grant_write;
-
-  assign grant_write = post_write & ~scrub_claim;
 
   logic [63:0] new_word;
 
@@ -71,10 +61,10 @@ module afd_port_table
     logic [63:0]         write_data;
 
     assign enable = sweep_write | read_request | post_write[way] | scrub_read[way] | scrub_write[way];
-    assign write_enable = sweep_write | grant_write[way] | scrub_write[way];
-    assign other_set = sweep_write ? sweep_set : (grant_write[way] ? flight_set : scrub_set[way]);
+    assign write_enable = sweep_write | post_write[way] | scrub_write[way];
+    assign other_set = sweep_write ? sweep_set : (post_write[way] ? flight_set : scrub_set[way]);
     assign address = read_request ? read_set : other_set;
-    assign write_data = post_new[way] ? {~scrub_write[way], new_word[62:0]} : '0;
+    assign write_data = post_new[way] ? new_word : '0;
 
     afd_sram_256x64 u_sram (
       .clk         (clk),

@@ -50,6 +50,7 @@ files = [
   "rtl/afd_sync.sv",
   "rtl/afd_reset_sync.sv",
   "rtl/afd_sram_256x64.sv",
+  "rtl/afd_port_age.sv",
   "rtl/afd_port_config.sv",
   "rtl/afd_port_divider.sv",
   "rtl/afd_port_hash.sv",

@@ -2,6 +2,7 @@
 rtl/afd_pkg.sv
 rtl/afd_clock_gate.sv
 rtl/afd_sram_256x64.sv
+rtl/afd_port_age.sv
 rtl/afd_port_config.sv
 rtl/afd_port_divider.sv
 rtl/afd_port_hash.sv
