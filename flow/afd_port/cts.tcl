@@ -1,5 +1,6 @@
 source flow/common/settings.tcl
 source flow/common/timing.tcl
+source flow/common/hold.tcl
 source flow/common/clock.tcl
 
 read_corner_libraries {SS FF}
@@ -39,7 +40,7 @@ report_stage_timing cts_tree
 # Hold keeps 15 ps in hand at both corners: flat timing reads hold inside a
 # block about 5 ps worse than the block alone, and routing moves it too.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement
 

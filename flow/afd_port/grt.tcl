@@ -1,5 +1,6 @@
 source flow/common/settings.tcl
 source flow/common/timing.tcl
+source flow/common/hold.tcl
 source flow/common/m6_tracks.tcl
 source flow/common/outline.tcl
 source flow/common/routing.tcl
@@ -21,7 +22,7 @@ report_stage_timing grt_first
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
+repair_hold 12
 detailed_placement
 check_placement
 
