@@ -133,8 +133,8 @@ Second review
        other ways of its set that are stale, in its write cycle.
      - ``aging``: an idle flow in the set of a line-rate flow comes back as
        a miss; the partition bench's ``wrap``: stale flows still miss after
-       4,096 epochs. A stale word of a way that every write of the port
-       lands in is not covered (verification notes, "Known weaknesses")
+       4,096 epochs, also in a way that every write of the port lands in
+       (row 16)
    * - 13
      - The reset synchronizer's output falls asynchronously into
        synchronous logic, on paths that timing does not check.
@@ -163,12 +163,12 @@ Second review
 Release 1.1 review
 ------------------
 
-Release 1.1 changes the port partition's scrubbers: after 63 busy cycles a
-scrubber claims the next write cycle of its way (interface document,
-section "Epoch rule"). The weakness that called for it is row 16. The
-change was read before its RTL by a reviewer who had no part in it, and
-rows 17 to 25 are that reader's findings. Partition bench runs are marked
-as such.
+Release 1.1 changed how the port partition keeps a stale word from hitting
+again under a way that is busy in every cycle (row 16). That change was read
+before its RTL by a reviewer who had no part in it, and rows 17 to 25 are
+that reader's findings. The fix that stands today is the set ages of
+release 1.3 (row 31, interface document, section "Set ages"), and each row
+gives what holds for it now. Partition bench runs are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -185,84 +185,76 @@ as such.
        that way in a set that the traffic leaves alone hits again with a
        dead flow's count once its epoch field comes round.
      - high
-     - The scrubber claims a write cycle of its way after 63 busy cycles,
-       so every set of every way is visited within N = 33,536 cycles, and
-       ``in_epoch`` advances at the pins by at most ceil(L/16) + 31 in any
-       L cycles, so a stale word is gone long before it could alias.
+     - Each set has an age in registers. A set that no descriptor has
+       looked up for two periods of 1,024 epochs reads as stale, whatever
+       its epoch fields give, and no scrubber is needed for it.
      - partition bench ``wrap``: a way kept busy past the wrap with a stale
-       victim in an untouched set, which hits on release 1.0 and misses on
-       1.1; the visit bound asserted in every partition run
+       victim in an untouched set, which misses; the age cases of the
+       partition bench (verification notes)
    * - 17
-     - Claims make verdicts depend on the scrubbers, which neither the
-       top-level model nor the verification notes allowed for; the
-       top-level ``scrub`` run made 333 claims that no check saw.
+     - Verdicts that depend on the scrubbers would need a scrubber in the
+       top-level model, which has none.
      - high
-     - The partition model steps the four scrubbers with their claims. The
-       top-level model has none, so the top-level bench fails wherever a
-       way could have been busy for 64 cycles, and its ``scrub`` run keeps
-       every busy stretch under 63 cycles. This supersedes the last column
-       of row 15.
-     - every partition run; every top-level run (busy-way check, 0 claims,
-       longest stretch 43 cycles in ``scrub``)
+     - No scrubber uses a cycle that carries a posted write, so no verdict
+       depends on the scrubbers, and the top-level model needs none. The
+       partition model steps the scrubbers to check ``SCRUB_POSITION``.
+     - every partition run; the top-level ``busy_way`` runs
    * - 18
-     - The partition bench stepped ``in_epoch`` once a cycle, which the new
-       epoch rule forbids.
+     - The partition bench stepped ``in_epoch`` once a cycle, which the
+       partition's epoch rule forbids.
      - medium
      - The bench's epoch monitor holds every run to the window rule, and
        the wrap runs at one increment per 16 cycles.
      - epoch monitor in every partition run, seen to fail on a step of 33
        and on two steps of 20 in 103 cycles
    * - 19
-     - At W = 63 two passes of the pointer no longer fit in the epoch
-       budget, so the document's two-pass argument fails.
+     - A bound on the time between two visits of a set cannot rest on a
+       scrubber that a busy way stops.
      - medium
-     - The bound rests on one visit: a stale entry is removed within
-       N + W + 7 cycles, at most 2,132 increments, against 4,041.
-     - visit bound (33,536 cycles) in every partition run, seen to fail at
-       ``+visit_bound=2000``
+     - The bound rests on the set ages: a set that is not dead holds only
+       words less than 3,096 increments old, so their 12-bit lag is exact.
+     - partition bench ``wrap`` and the age cases
    * - 20
      - Whether a descriptor invalidates a stale word depends on whether the
-       scrubber cleared it first, which moves the next claim.
+       scrubber cleared it first.
      - medium
-     - The document says so, and the model keeps stale and invalid words
+     - The interface says so; only that descriptor's write mask changes,
+       never a verdict. The partition model keeps stale and invalid words
        apart and steps the scrubbers exactly.
-     - partition bench ``scrub`` and ``wrap`` (claimed invalidations)
+     - partition bench ``scrub`` and ``wrap`` (``SCRUB_POSITION`` against
+       the model)
    * - 21
-     - The wait count could be read two ways: when the first claimable
-       cycle comes, and whether a cancelled write waits for ever.
+     - A scrubber's turn could be read two ways around a cancelled write.
      - low
-     - The count is defined as a register, cancelled writes counted, with
-       a worked timeline.
-     - partition bench ``scrub``: flows F and G take turns, H's insertion
-       is claimed and H misses
+     - A turn is a free cycle of its read or write phase; a cancelled write
+       moves the pointer at the end of the free cycle that would have
+       carried it.
+     - partition bench ``scrub``
    * - 22
-     - The reason given for a merged word never being claimed was
-       incomplete.
+     - The documents gave no reason why a merged word is always written.
      - low
-     - The merge-drop cycle is free for that way and restarts the count;
-       the document gives that reason.
-     - partition bench ``scrub``: a claim beside a merge
+     - The merge drops the new word only when the next descriptor writes
+       the merged one, and no scrubber takes that write.
+     - partition bench ``scrub``: a scrubber beside a merge
    * - 23
-     - A step of up to 32 can make an entry first stale at 55 increments,
-       so the budget is 4,041, not 4,072.
+     - A step of up to 32 can make an entry first stale at 55 increments
+       after its last write.
      - low
-     - The document uses 4,041.
+     - No bound uses the scrubbers any more, and a step of 32 is far below
+       an age period of 1,024, so every period start is seen once.
      - partition bench ``forward``: single steps of 13 to 32 after a quiet
-       stretch
+       stretch; the age cases (a start reached by a step)
    * - 24
-     - The verification notes listed no run for a claimed update,
-       insertion or invalidation, two scrubbers claiming in one cycle, or
-       ``SCRUB_POSITION`` under a never-free way.
+     - The verification notes listed no run for a way that is never free.
      - low
-     - The partition bench covers each and counts them.
-     - partition bench ``scrub`` and ``wrap`` (counts in the verification
-       notes)
+     - The partition bench keeps a way busy far past 63 cycles and checks
+       that every write is kept and ``SCRUB_POSITION`` waits.
+     - partition bench ``scrub`` and ``wrap``
    * - 25
-     - Passages on the scrubber's idle cycles and on epoch steps no longer
-       matched the partition's rules, and the documents did not say which
-       release claims.
+     - Passages on the scrubber's idle cycles and on epoch steps did not
+       match the partition's rules.
      - low
-     - Text fixed; the interface says release 1.0 had no claim.
+     - Text fixed.
      - none (documents)
 
 Release 1.2 review
@@ -348,3 +340,34 @@ release 1.1's cycles; an edge of the register file's clocks with its enable
 low changes nothing in its model, and its read data hold. Flat insertion
 and skew were estimated before the top was rebuilt, at about 525 ps and
 86 ps against 595 ps and 100 ps; run 029 measures them.
+
+Release 1.3 review
+------------------
+
+Release 1.3 removes the scrubbers' use of busy cycles and adds the set
+ages (plan, section "Set ages"). Row 31 is the failing case that called for
+it, shown against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 31
+     - A scrubber that had waited 63 busy cycles took the next cycle with a
+       posted write to its way, and the table dropped that way's part of
+       the write for good. With flows of sets 10 and 20 taking turns on way
+       0 of port 0, a sampled flow of set 30 that came in the slot of
+       t + 64 was not inserted and missed again at t + 72; an update of one
+       of two such flows was lost, so its counter stayed 1,000 bytes short
+       and a packet sized to drop at the full count did not.
+     - high
+     - Scrubbers use free cycles only, and every posted write is made. The
+       set ages keep a stale word from hitting again under any traffic.
+     - top-level ``busy_way`` runs ``insert`` and ``update`` (each fails on
+       release 1.2); the partition bench's busy-way cases
+

@@ -543,9 +543,9 @@ Changes in release 1.1
 ----------------------
 
 Release 1.1 changes ``afd_port`` only, by a functional ECO of release
-1.0's routed layout (interface document, section "Epoch rule": the
-scrubbers claim a write cycle after 63 busy cycles), followed by an area
-recovery on the patched layout. For a chip that has already placed release
+1.0's routed layout (a scrubber that had waited 63 busy cycles took the next
+write cycle of its way, which release 1.3 removes again), followed by an
+area recovery on the patched layout. For a chip that has already placed release
 1.0:
 
 - ``afd_top``'s own database is release 1.0's: netlist, placement, clock

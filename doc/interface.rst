@@ -368,14 +368,13 @@ Where requests meet
    * - the scrubber and a descriptor on one set
      - the descriptor's verdict does not change, because a stale way and an
        invalid way behave alike. Whether the scrubber has already removed a
-       stale word decides whether the descriptor writes that way, and so
-       can move a later claim (next row).
-   * - a port's descriptors keep one way of its flow table busy for 64
-       cycles in a row or more
-     - that way's scrubber can claim one of their writes to it, at most
-       once in 64 cycles. The claimed packet's verdict is unchanged, and
-       later packets see the table without that write, to the cycle as
-       section "Port partition" gives it
+       stale word decides only whether the descriptor writes that way.
+   * - a port's descriptors keep one way of its flow table busy in every
+       cycle
+     - that way's scrubber waits for a free cycle. Every descriptor's write
+       is made, so every update and every sampled insertion is seen by the
+       flow's next packet, and a set that no descriptor looks up for two
+       age periods reads as stale (section "Set ages")
    * - two depth lanes on one queue in one cycle
      - the higher lane number wins
    * - a share broadcast and a descriptor of its queue
@@ -560,10 +559,7 @@ reset window given below, the outputs in every cycle n are:
 A table descriptor looks up and updates the table as the plan gives it
 (sections "Flow table" and "Pipeline"), with its own ``in_epoch``,
 ``in_length`` and ``in_sample``, as if each table descriptor wrote
-the table at once in its own cycle. The one exception is a write that a
-scrubber claims (see "Epoch rule"). The claimed descriptor's verdict is
-computed as usual, but it writes nothing to the claimed way, and every later
-descriptor sees that way as it was before. For a hit, with rate the updated
+the table at once in its own cycle. For a hit, with rate the updated
 counter and fair the share of its queue::
 
     drop = (rate > fair) and (in_random >= floor(fair x 2^16 / rate))
@@ -571,9 +567,9 @@ counter and fair the share of its queue::
 Misses, protocol errors, queue errors and sweep bypasses give drop 0.
 
 An entry whose lag has once reached 24 never hits again, even when its
-12-bit epoch field would later give a lag below 24, because a scrubber
-invalidates it first (see "Epoch rule"). A reference model should therefore
-count epochs without the modulo when it computes staleness.
+12-bit epoch field would later give a lag below 24, because of the set
+ages (section "Set ages"). A reference model should therefore count epochs
+without the modulo when it computes staleness.
 
 Share broadcast
 ~~~~~~~~~~~~~~~
@@ -642,7 +638,7 @@ from 0 to ``QUEUES_PER_PORT`` - 1.
 Epoch rule
 ~~~~~~~~~~
 
-The scrubbers read ``in_epoch`` in every cycle, so it must be valid in
+The set ages read ``in_epoch`` in every cycle, so it must be valid in
 every cycle, whether or not a descriptor comes. The step of cycle n is
 ``in_epoch`` in cycle n minus ``in_epoch`` in cycle n - 1, modulo 4,096. A
 step of k counts as k increments, and lag and decay follow the difference
@@ -655,127 +651,75 @@ modulo 4,096.
   step back (an advance of 4,096 minus its size) is never legal.
 
 The top advances ``in_epoch`` by one every EPOCH_CYCLES cycles, at least
-1,024, far inside this rule. The rule puts no limit on the descriptors,
-because the scrubbers keep pace at any load, as shown below.
+1,024, far inside this rule. The rule puts no limit on the descriptors.
 
-A scrubber uses the memory of its way in a free cycle, one in which no
-table descriptor reads the table and no posted write goes to that way. A
-table descriptor in cycle c reads all four ways in cycle c + 1 and writes in
-cycle c + 4, or in c + 5 if another table descriptor comes in cycle c + 3.
-That write invalidates the stale ways of its set and stores its new word, if
-it has one. The new word is not written when the table descriptor two cycles
-before the write cycle has the same set and tag, because that descriptor
-writes the merged word. A posted write goes to way w when it stores a new
-word there or invalidates it.
+Set ages
+~~~~~~~~
 
-The scrubber of way w works on the set p that its pointer names, in a read
-phase, a check cycle and, for a stale word, a write phase. It acts only in
-its turns. Every free cycle of the read or write phase is a turn. A cycle of
-those phases that is not free is a turn when a posted write goes to way w
-and the scrubber's waiting count equals W = 63. The waiting count is a 6-bit
-register. In every cycle of the read or write phase in which way w is not
-free, a cancelled write phase included, it increments, saturating at W. A
-turn sets it to 0, and the check cycle leaves it unchanged.
+A 12-bit epoch field cannot tell a lag of 5 from one of 4,101, so the
+partition keeps an age for each of the 256 sets in registers, apart from
+the memories. An age period starts in cycle n when ``in_epoch`` passes a
+multiple of 1,024 between cycles n - 1 and n. Since no step exceeds 32,
+every start is seen once.
 
-- In a turn n of the read phase the scrubber skips p when p is the set of a
-  table descriptor in cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5
-  whose write falls in cycle n. A descriptor of cycle n - 5 that has no new
-  word and no stale way writes nothing and holds no set. Otherwise the
-  scrubber reads p.
+- Each set has two flags, aged and dead. Reset clears them.
+- A table descriptor of cycle c clears the flags of its set for the table
+  descriptors of cycle c + 2 and later.
+- A period start in cycle n counts for the table descriptors of cycle n and
+  later. It sets aged in every set, and dead in every set that was aged
+  before. A set whose last table descriptor came in cycle n - 2 or later
+  keeps its flags clear, because that descriptor's clear is applied at the
+  same time or after.
+- A table descriptor that finds its set dead takes every valid word of the
+  set as stale, whatever lag its epoch field gives. It does not hit, a
+  sampled one inserts into its start way, and its write cycle invalidates
+  every other valid way.
+
+A set is thus dead for a table descriptor of cycle d exactly when two
+period starts fall in cycles c + 3 to d, where c is the cycle of the set's
+last table descriptor before d, or R - 3 when it has had none since reset.
+Every valid word of a set was written by one of the set's table
+descriptors, at or before the last one, and was live when that descriptor
+looked at it, since that descriptor invalidates the stale ones. So:
+
+- In a set that is not dead, at most two starts lie between the last
+  descriptor's epoch and the present one, so every valid word is less than
+  3 x 1,024 + 24 increments old and its 12-bit lag is its true lag.
+- In a dead set, two starts lie after the last descriptor's epoch, so
+  every valid word is more than 1,024 increments old and stale in any case.
+
+An entry whose lag has once reached 24 therefore never hits again, under
+any legal input, whatever the scrubbers have done.
+
+Scrubbers
+~~~~~~~~~
+
+Each way has a scrubber that removes stale words from its memory in free
+cycles, so that later lookups find invalid words there. A free cycle of way w
+is one in which no table descriptor reads the table and no posted write goes
+to way w. A table descriptor in cycle c reads all four ways in cycle c + 1
+and writes in cycle c + 4, or in c + 5 if another table descriptor comes in
+cycle c + 3. That write invalidates the stale ways of its set and stores its
+new word, if it has one. The new word is not written when the table
+descriptor two cycles before the write cycle has the same set and tag,
+because that descriptor writes the merged word. A posted write goes to way
+w when it stores a new word there or invalidates it. Every posted write is
+made, and no scrubber ever uses a cycle that carries one.
+
+The scrubber of way w works on the set p that its pointer names:
+
+- In a free cycle n it skips p when p is the set of a table descriptor in
+  cycle n - 4, n - 3 or n - 2, or of one in cycle n - 5 whose write falls in
+  cycle n. A descriptor of cycle n - 5 that has no new word and no stale way
+  writes nothing and holds no set. Otherwise the scrubber reads p.
 - In the cycle after the read it checks the word. A word that is not valid,
   or whose lag against ``in_epoch`` of the read cycle is below 24, is left.
-  A stale word starts the write phase.
-- In its first turn of the write phase the scrubber writes the word
-  invalid. The write is cancelled when a table descriptor has read set p
-  since the scrubber's read.
+  The set's age flags play no part here.
+- A stale word is written invalid in the next free cycle, unless a table
+  descriptor has read set p since the scrubber's read.
 - The pointer moves on (255 wraps to 0) at the end of the skip, check or
   write cycle. When the write is cancelled, the pointer moves at the end of
-  the turn that would have carried it. The scrubber then returns to the
-  read phase.
-
-A scrubber that reads or writes in a turn that is not free claims that
-cycle. The posted write to way w is then not made, neither its new word nor
-its invalidation, and it is not made later either. The descriptor's writes
-to the other ways are made, and its verdict does not change. Every later
-table descriptor, the one two cycles before the write cycle included, sees
-way w as it was before the claimed write. The effect depends on what the
-lost write was:
-
-- A claimed update leaves the flow's previous word, so its next packet sees
-  the counter without the claimed packet's length.
-- A claimed insertion is not made, and the flow's next packet misses again.
-- A claimed invalidation leaves the stale word, which behaves as an invalid
-  one until a scrubber or a later descriptor of the set removes it.
-
-A turn that is not free, in which the scrubber skips its set or cancels its
-write, claims nothing. The posted write is made, and the pointer moves on as
-in a free turn. A scrubber claims at most one cycle in any 64 consecutive
-cycles, and none while its way is free at least once in every 64
-consecutive cycles.
-
-A new word that is dropped for a merge leaves its way free in that write
-cycle. The scrubber of that way has a turn there, or checks there after a
-read in the cycle before, so its count is 0. The merged word is written two
-or three cycles later, long before the count can reach W. A merged word is
-therefore never claimed, and of two descriptors of one flow two or three
-cycles apart the second sees the first's update exactly.
-
-For example, take a table that is empty after the sweep and a constant
-``in_epoch``. Two sampled flows of sets 10 and 20, both with start way 0,
-take turns at one table descriptor every two cycles from cycle t. They
-insert into way 0 and then hit, so from cycle t + 3 way 0 has a read in
-every odd cycle after t and a write in every even one. Scrubber 0, with its
-pointer clear of sets 10, 20 and 30, goes as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 34 34 12
-
-   * - Cycle
-     - Way 0
-     - Scrubber 0
-     - Count
-   * - t + 2
-     - free
-     - reads its set
-     - any
-   * - t + 3
-     - read
-     - checks, leaves the word, and the pointer moves on
-     - 0
-   * - t + 4 to t + 66
-     - read or write
-     - waits in the read phase
-     - 0 to 62
-   * - t + 67
-     - read
-     - waits
-     - 63
-   * - t + 68
-     - write of the descriptor of t + 64
-     - reads its next set and claims the cycle
-     - 63
-   * - t + 69
-     - read
-     - checks
-     - 0
-   * - t + 70 to t + 133
-     - read or write
-     - waits in the read phase
-     - 0 to 63
-   * - t + 134
-     - write of the descriptor of t + 130
-     - reads and claims the cycle
-     - 63
-
-A sampled flow of set 30 with start way 0 that takes the place of the
-descriptor of t + 64 loses its insertion, so its next packet, in cycle
-t + 72, misses again with drop 0.
-
-Release 1.1, which this document describes, adds the claim. In release 1.0
-a scrubber waits for a free cycle however long that takes, and the epoch
-rule of that release limits instead how long the traffic may keep one way
-busy.
+  the free cycle that would have carried it.
 
 When no table descriptor has come and no word has been stale since the
 sweep, the pointer in cycle n is floor((n - R - 257) / 2) modulo 256.
@@ -784,61 +728,22 @@ A set costs a scrubber at most two cycles when skipped, three when left and
 five when written, as long as its way is free at least every other cycle.
 That holds for any traffic in which descriptors do not write the way, at
 full load as well, so a pass over 256 sets then takes at most 1,280 cycles
-(1,024 at exactly one table descriptor every two cycles). With the way never
-free, the scrubber waits W cycles and takes the next write cycle, at most
-two cycles later, because two table descriptors never read in consecutive
-cycles. The write phase waits as long again after the check. Free cycles
-only end a wait sooner, so under any legal input every set of every way is
-visited (skipped, left or written) within N cycles of its previous visit,
-as the table below gives.
+(1,024 at exactly one table descriptor every two cycles). A way that
+descriptors write in every write cycle has no free cycle, and its scrubber
+waits as long as that traffic lasts. Two flows of one way taking turns at
+one table descriptor every two cycles are enough. No verdict depends on
+the scrubber's progress, because a stale word and an
+invalid one behave alike and the set ages keep a stale word from ever
+hitting again.
 
-An entry turns stale when its lag reaches 24, which takes 24 to 55
-increments after its last write because a single step can be 32. It would
-look live again once its lag reaches 4,096. The first turn in which the
-scrubber skips or reads the entry's set, at least five cycles after the
-entry turned stale, removes it. Either the scrubber writes it invalid, or a
-table descriptor that holds the set in that turn, or reads it after the
-scrubber, is recent enough to see the entry stale and invalidates or
-overwrites it. That descriptor's write is never claimed. The scrubber
-claims nothing in a turn in which it skips or cancels, and when the write
-comes it has waited only a few cycles since that turn. A visit that starts
-less than five cycles after the entry turned stale may meet a descriptor
-whose older epoch still sees the entry live. That visit ends at most W + 3
-cycles after it starts, so the entry is gone within N + W + 7 cycles of
-turning stale.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 34 20
-
-   * - Bound
-     - In terms of W
-     - W = 63
-   * - cycles for a skipped set
-     - W + 2
-     - 65
-   * - cycles for a set left
-     - W + 3
-     - 66
-   * - cycles for a set written
-     - 2W + 5
-     - 131
-   * - N, cycles between two visits of a set
-     - 256 x (2W + 5)
-     - 33,536
-   * - D, cycles from staleness to removal
-     - N + W + 7
-     - 33,606
-   * - increments in D cycles
-     - ceil(D / 16) + 31
-     - 2,132
-   * - highest lag of a stale entry
-     - 55 + increments in D cycles
-     - 2,187
-
-The highest lag must stay below 4,096, which leaves 4,096 - 55 = 4,041
-increments after an entry turns stale. The bound holds for W up to 122,
-and W = 63 is the largest value of a 6-bit count.
+For example, take a table that is empty after the sweep and a constant
+``in_epoch``. Two sampled flows of sets 10 and 20, both with start way 0,
+take turns at one table descriptor every two cycles from cycle t. They
+insert into way 0 and then hit, so from cycle t + 3 way 0 has a read in
+every odd cycle after t and a write in every even one, and scrubber 0 has no
+free cycle. A sampled flow of set 30 with start way 0 that takes the place
+of the descriptor of t + 64 inserts into way 0 of set 30, and its next
+packet, in cycle t + 72, hits.
 
 Reset and sweep at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -863,8 +768,8 @@ is enough.
 - The sweep writes zeros to set i of all four ways in cycle R + 1 + i, 256
   cycles in all. Descriptors in cycles R to R + 255 bypass the table with
   drop 0 and are counted as usual. STATUS bit 0 is 1 from cycle R + 257,
-  and the scrubbers start in that cycle with every pointer and every
-  waiting count at 0.
+  and the scrubbers start in that cycle with every pointer at 0. Every
+  set's age flags are clear.
 
 The top drives ``rst_n`` from its reset synchronizer, so it changes only
 after a rising edge of ``clk`` and, once low, stays low for at least two

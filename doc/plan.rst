@@ -35,7 +35,7 @@ Levels and units
    * - ``afd_port``
      - ``u_port0`` to ``u_port3``
      - hash, flow table, compare and decay, forwarded select and increment,
-       posted writes, sweep and scrubbers, divider, drop compare, per-queue
+       posted writes, sweep, scrubbers and set ages, divider, drop compare, per-queue
        shares and counters
      - 22,000 each
      - 13,910 each
@@ -92,7 +92,8 @@ Successive draws therefore share no bits. A seed write loads the state; a
 write of 0 is ignored, since an LFSR at zero stays there.
 
 The epoch number is registered into T1 in every cycle, valid or not, and
-reaches the port partition as ``in_epoch``. The scrubbers depend on that.
+reaches the port partition as ``in_epoch``. The set ages and the
+scrubbers depend on that.
 
 Epoch timer
 ~~~~~~~~~~~
@@ -243,9 +244,8 @@ thus visible to its next packet two cycles later.
 A posted new word is dropped when, in its write cycle, the next descriptor
 is in stage 3, touches the table and has the same set and tag. That
 descriptor will hit the forwarded word and write the merged one.
-Invalidations are never dropped for a merge. A scrubber can also claim a
-write cycle of its way, and then that way's part of the write is lost
-(section "Sweep and scrubbers").
+Invalidations are never dropped for a merge. Every other posted write is
+made, since no scrubber ever uses a cycle that carries one.
 
 Sweep and scrubbers
 ~~~~~~~~~~~~~~~~~~~
@@ -256,60 +256,52 @@ bypass the table and get drop 0.
 
 The sweep engine then stays on as four scrubbers, one pointer a way. A
 scrubber reads its set in a cycle when its SRAM has neither a read nor a
-write, or in a write cycle that it claims (below). In a later such cycle it
-writes the word invalid if it was valid and stale. It skips a set held by a
-descriptor in stages 2 to 5, and drops its write if a descriptor reads or
-writes that set between the scrubber's read and write. The pointer then
-moves on. SCRUB_POSITION gives the pointers.
+write. In a later such cycle it writes the word invalid if it was valid and
+stale. It skips a set held by a descriptor in stages 2 to 5, and drops its
+write if a descriptor reads or writes that set between the scrubber's read
+and write. The pointer then moves on. SCRUB_POSITION gives the pointers.
 
 A descriptor writes one way with a new word, so three SRAMs are idle in
 every write cycle, and every SRAM is idle in every read-free, write-free
 cycle. Only a way that every write cycle writes has no idle cycle, for
-example when two flows of that way take turns at full rate. Its scrubber
-would stall, and a dead entry of that way in a set that the traffic does not
-touch would read as young again after 4,096 epochs. To avoid that, a
-scrubber that has waited W = 63 busy cycles claims the next write cycle of
-its way:
+example when two flows of that way take turns at full rate, and its
+scrubber then waits as long as that traffic lasts. The scrubbers keep the
+table clean, but the rule that a dead entry never hits again does not rest
+on them (next section).
 
-- The table leaves that way out of the posted write. Its new word or
-  invalidation there is lost, not delayed, and the writes to the other ways
-  are made.
-- The scrubber reads or writes its own set in that cycle. When it would only
-  skip the set or drop its write, it claims nothing and the posted write
-  goes ahead.
-- Stage 3 of the next descriptor, which forwards the in-flight word in that
-  cycle, takes the claimed way from its own SRAM data instead.
+Set ages
+~~~~~~~~
 
-Every descriptor therefore sees the table as it is written. The claimed
-descriptor's set is never the scrubber's set, because the scrubber skips a
-set held in stages 2 to 5 and drops its write after a descriptor reads the
-set. A merged word is never claimed. The write cycle that drops the posted
-word leaves its way idle, so that way's scrubber has a turn there, or checks
-there right after a read, and its count starts again from 0. The merged word
-is written two or three cycles later, long before the count can reach W. No
-insertion can duplicate a live tag. A descriptor inserts only when no way of
-its set holds its tag live as it sees the set, and a lost insertion leaves
-an invalid or stale way, which the next descriptor also sees as free.
+A 12-bit epoch field wraps after 4,096 epochs, so an entry that no
+descriptor and no scrubber reaches for that long would read as young again.
+Each port therefore keeps two flags for each of its 256 sets in registers,
+aged and dead. An age period starts whenever the epoch passes a multiple of
+1,024. A start sets aged in every set and copies aged into dead. A table
+descriptor clears its set's flags with its stage 4 register, in time for
+the stage 3 of the next descriptor two cycles behind, and a start that
+meets such a clear counts in the next period. Stage 3 reads the dead flag
+of its set together with the SRAM data, and a dead set's valid words are
+all taken as stale: no hit, free for insertion, and invalidated by the
+descriptor's write.
 
-The claimed descriptor's verdict comes from its own read and forwarding and
-does not change. A lost update leaves the flow's counter short by that
-packet's length, a lost insertion leaves the flow out of the table until a
-later sampled miss, and a lost invalidation leaves a stale word for the
-scrubber or the set's next descriptor. A scrubber claims at most one write
-cycle in 64, and none while its way is idle at least once in every 64
-cycles, so at worst one in 32 of the writes of a way without an idle cycle
-is lost. Together the counters of that way's flows then read at most one
-part in 32 low, for packets of equal length. One flow loses at most one
-update in 64 cycles, so a flow that sends p of the 32 descriptors in those
-cycles reads at most 1/p low, 1/16 for one of two flows that take turns. A
-rate that reads low by a fraction e lets the flow keep fair/(1 - e) instead
-of fair, 3 % above its share at e = 1/32 and 7 % at e = 1/16. At the port's
-line rate such a run is made of minimum-size packets only, so a lost update
-is one such packet.
+Every valid word of a set was written by one of its descriptors and was
+live when the set's last descriptor looked at it, since that descriptor
+invalidates the stale ones. In a set that is not dead, at most two period
+starts separate the last descriptor from the present one, so every word is
+less than 3,096 epochs old and its lag is exact. In a dead set every word
+is more than 1,024 epochs old. No stale entry can hit again, whatever the
+traffic and however long a scrubber waits, and no posted write is ever
+given up for a scrubber.
 
-The cycle-by-cycle rules, the bound on a pass and the epoch rule that
-follows from it are in the interface document (section "Port partition",
-"Epoch rule").
+The flags take 512 registers in 16 groups of 16 sets, each group on a
+clock gate that opens for reset, a period start or a descriptor of one of
+its sets, and a 256-to-1 multiplexer in stage 3 selects the dead flag. A
+period at the top is at least 1,024 x 1,024 cycles, so a group's gate opens
+only for the descriptors of its own sets.
+
+The cycle-by-cycle rules of the scrubbers and the set ages, and the epoch
+rule at the partition's pins, are in the interface document (section "Port
+partition", "Epoch rule", "Set ages" and "Scrubbers").
 
 Divider and drop
 ~~~~~~~~~~~~~~~~
