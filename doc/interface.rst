@@ -90,6 +90,7 @@ Verdicts
 
 A descriptor in cycle c gives a verdict in cycle c + 18 on the same port:
 ``vrdP_valid`` high for one cycle, the descriptor's handle and the drop bit.
+While ``vrdP_valid`` is low, ``vrdP_drop`` is 0 and ``vrdP_handle`` is free.
 The latency never varies. Verdicts leave in descriptor order. Every accepted
 descriptor gets exactly one verdict, protocol errors and sweep bypasses
 included. A descriptor that is in the pipeline when ``rst_n`` asserts gets no
@@ -122,9 +123,14 @@ time, in the order of their requests.
 
 An access crosses into the ``clk`` domain by a four-phase handshake, so a
 read takes about 12 ``clk`` cycles plus 3 ``mgmt_clk`` cycles when its
-target answers at once. An access to ``afd_fair`` while the loop is enabled
-waits for the gap between two passes, up to one pass (``LOOP_CYCLES``
-cycles).
+target answers at once. A write takes effect, and a read samples its
+register, at one ``clk`` edge between the request and ``reg_ack``. Which
+edge is free.
+
+An access to ``afd_fair`` waits for the loop's initialisation and, while the
+loop is enabled, for the gap between two passes, up to one pass
+(``LOOP_CYCLES`` cycles). The gap begins once the last visit of a pass has
+been written back, and STATUS counts that pass from then.
 
 Registers
 ---------
@@ -166,19 +172,22 @@ Top (base 0x0000)
      - SAMPLE_PROBABILITY
      - RW
      - 0x0400
-     - a miss is sampled when its 16-bit sample draw is below this value
+     - sample threshold, 16 bits. A miss is sampled when its 16-bit sample
+       draw is below this value.
    * - 0x004 + p
      - SAMPLE_SEED[p]
      - RW
      - see below
      - seed of port p's sample LFSR; a write loads the LFSR. A write of 0 is
-       ignored.
+       ignored. A read returns the last seed loaded (the reset seed until
+       then), not the LFSR's state.
    * - 0x008 + p
      - RANDOM_SEED[p]
      - RW
      - see below
      - seed of port p's drop LFSR; a write loads the LFSR. A write of 0 is
-       ignored.
+       ignored. A read returns the last seed loaded (the reset seed until
+       then), not the LFSR's state.
    * - 0x010 + p
      - VERDICTS[p]
      - RO
@@ -261,8 +270,8 @@ Fair-share partition (base 0x5000)
      - LOOP_CYCLES
      - RW
      - 256
-     - cycles from one pass start to the next, 16 bits. A value below 128
-       is stored as 128.
+     - cycles from one pass start to the next, 16 bits. A write whose bits
+       15:0 are below 128 stores 128.
    * - 0x002
      - KI
      - RW
@@ -287,7 +296,8 @@ Fair-share partition (base 0x5000)
      - STATUS
      - RO
      - 0
-     - bit 0: loop state initialised; bits 31:16: passes completed
+     - bit 0: loop state initialised, always 1 when read (section "Register
+       port"); bits 31:16: passes completed
    * - 0x100 + g
      - TARGET[g]
      - RW
@@ -302,8 +312,9 @@ Fair-share partition (base 0x5000)
      - LOOP_SHARE[g]
      - RW
      - 0xFFFFFF
-     - share held in loop state. A write sets the share and clears the
-       fraction; the new value is broadcast at the queue's next visit.
+     - share held in loop state. A write sets the share; the queue's next
+       visit starts from it, with a zero fraction, and broadcasts its
+       result.
    * - 0x400 + g
      - LOOP_PREVIOUS[g]
      - RO
@@ -327,7 +338,7 @@ EPOCH_CYCLES and LC is LOOP_CYCLES.
 
    * - Event
      - Cycle or edge
-   * - first descriptor accepted
+   * - first descriptor and first depth report accepted
      - cycle r + 3
    * - descriptors bypass the flow table (sweep), drop 0
      - cycles r + 3 to r + 256
@@ -400,23 +411,24 @@ its release. Outputs in cycles a and a + 1 are still those of normal
 operation: a verdict due in those cycles leaves, and a ``reg_ack`` in those
 management cycles completes its access.
 
-``rst_n`` alone: from cycle a + 2 no descriptor is accepted and no verdict
-leaves until the release, and the descriptors in the pipeline are lost. All configuration
-registers return to their reset values and all counters clear. After the
-release every port partition clears its flow table (the sweep) and the
-fair-share partition initialises its loop state, as the table above gives. A
-register request that is waiting, or that arrives while ``rst_n`` is low, is
-not acknowledged until the core is out of reset, and is then served once. An
-access that was in progress when ``rst_n`` asserted is served again after
-the release, unless its acknowledge had already been raised, in which case
-the acknowledge and its read data stand until the request falls, and the
-access is not repeated.
+``rst_n`` alone: from cycle a + 2 no descriptor or depth report is accepted
+and no verdict leaves until the release, and the descriptors in the pipeline
+are lost. All configuration registers return to their reset values and all
+counters clear. After the release every port partition clears its flow table
+(the sweep) and the fair-share partition initialises its loop state, as the
+table above gives. A register request that is waiting, or that arrives while
+``rst_n`` is low, is not acknowledged until the core is out of reset, and is
+then served once. An access that was in progress when ``rst_n`` asserted is
+served again after the release, unless its acknowledge had already been
+raised, in which case the acknowledge and its read data stand until the
+request falls, and the access is not repeated.
 
 ``mgmt_rst_n`` alone: the management side returns to idle, and from cycle
 a + 2 until the release ``reg_ack`` stays low and requests are ignored. An access that was in
 progress completes in the core domain and may or may not take effect, but it
 is never acknowledged. The first request after the release waits until the
 core domain has finished that access, and is then served with its own data.
+A request that is high at the release is served once, as a new request.
 Configuration held in the core domain is not changed by ``mgmt_rst_n``.
 
 Port partition
@@ -785,5 +797,5 @@ Scan
 In shift mode (``scan_en`` high) both clocks run at 100 MHz and each
 ``scan_in`` bit shifts through its chain to the same-numbered ``scan_out``.
 Chains 0 to 14 are on ``clk`` and chain 15 on ``mgmt_clk``. The chains hold
-every flop but the reset synchronizers' first stages. ``scan_en`` must be low
+every flop but those of the two reset synchronizers. ``scan_en`` must be low
 in functional operation.
