@@ -205,13 +205,13 @@ gives with their abstracts as a table and as the SDC they were built with.
 The plan lists them (section "Clocks and budgets"). In short, the data
 inputs of ``afd_port`` and the scan inputs of both partitions leave the top
 0.58 of the period, the configuration and reset inputs of ``afd_port`` 0.62,
-its read data 0.70 and every other pin 0.55. Inputs
-may come 40 ps early, and outputs other than ``scan_out`` hold 40 or 80 ps
-past the edge. Shift mode takes the same shares of its 10 ns period, 5,500
-to 7,000 ps. The budgets count from the mean register latency of the
-partition, measured from its ``clk`` pin in its own session with a
-``BUFx4_ASAP7_75t_R`` driving the pin. The levels' budget check found every
-partition pin within its budget at SS and FF on the top's routed layout.
+its read data 0.70 and every other pin 0.55. Inputs may come 40 ps early,
+and outputs hold 40 or 80 ps past the edge. Shift mode takes the same shares
+of its 10 ns period, 5,500 to 7,000 ps. The budgets count from the mean
+register latency of the partition, measured from its ``clk`` pin in its own
+session with a ``BUFx4_ASAP7_75t_R`` driving the pin. The levels' budget
+check found every partition pin within its budget at SS and FF on the top's
+routed layout.
 
 .. list-table:: Reference latency of the partition budgets (ps)
    :header-rows: 1

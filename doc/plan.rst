@@ -79,10 +79,10 @@ register (T1), which adds three fields:
 - the 16-bit random number for the drop compare (the drop draw);
 - the epoch number in the cycle the descriptor spends in T0.
 
-Each port has two 32-bit Galois LFSRs, one for sampling and one for the drop
-draw, with different polynomials (x^32 + x^22 + x^2 + x + 1 and x^32 + x^30
-+ x^26 + x^25 + 1, both primitive). One step of an LFSR with state s and tap
-mask M (the polynomial without its x^32 term) is::
+Each port has two 32-bit Galois LFSRs with different primitive polynomials:
+x^32 + x^22 + x^2 + x + 1 for sampling and x^32 + x^30 + x^26 + x^25 + 1 for
+the drop draw. One step of an LFSR with state s and tap mask M (the
+polynomial without its x^32 term) is::
 
     s' = (s << 1) ^ (s[31] ? M : 0)
 
@@ -351,6 +351,9 @@ computes in a short pipeline::
 ``{share, fraction}`` is a 44-bit number with 20 fraction bits. When total is
 below SHARE_MIN x 2^20 the result is {SHARE_MIN, 0}; when it is at or above
 (SHARE_MAX + 1) x 2^20 the result is {SHARE_MAX, 0}; otherwise it is total.
+The first condition that holds applies, so SHARE_MIN wins when it is above
+SHARE_MAX: a total below SHARE_MIN x 2^20 then gives {SHARE_MIN, 0}, and any
+other total {SHARE_MAX, 0}.
 The state word {share[63:40], previous depth[39:20], fraction[19:0]} is
 written back with the new share, the visit's depth and the new fraction, and
 {queue, share} is broadcast from the partition six cycles after the read.
@@ -631,10 +634,10 @@ must stay within 100 ps.
      - 280 ps
    * - ``afd_fair``
      - 170 ps
-     - 280 ps
+     - 300 ps
    * - ``afd_top`` registers
      -
-     - 450 ps
+     - 460 ps
 
 The east ports are clocked 30 ps later because they sit farthest from the
 descriptor pins on the west edge, and a descriptor wire that detours round
