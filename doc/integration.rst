@@ -589,6 +589,7 @@ area recovery on the patched layout. For a chip that has already placed release
   grows from 773 to 797 flops and keeps its polarity, so the top's chains
   2, 4, 12 and 14 grow by 24 each (section "Scan"). The recovery changed
   no chain.
+
 Changes in release 1.2
 ----------------------
 
