@@ -87,7 +87,7 @@ class Checker:
         band = UTILIZATION if routed else UTILIZATION_PLACED
         name = 'utilization' if routed else 'utilization_placed'
         self.report.item(band[0] <= utilization <= band[1], name,
-                         f"{utilization:.2f}%", f"{band[0]}-{band[1]}%")
+                         f"{utilization:.2f}%", f"{band[0]}-{band[1]}%", key=f"utilization_{self.level}")
         self.areas = (cells, macros, core_area)
 
         # the flow's own outline settings

@@ -472,14 +472,45 @@ def tcl_float(interpreter, name):
     return float(interpreter.eval(f'set {name}'))
 
 
+# PENDING ITEMS
+# signoff/pending lists the items that stay open, one a line: the item's
+# name, then the reason. An own check that fails on a listed item reports it
+# as PENDING and does not fail for it. CHECK_PENDING names another list, and
+# an empty value reads none.
+def pending_items(path=None):
+    path = os.environ.get('CHECK_PENDING', 'signoff/pending') if path is None else path
+    items = {}
+    if not path:
+        return items
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split('#', 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split(None, 1)
+            if len(fields) < 2:
+                raise LayoutError(f"{path} line {number}: {fields[0]} has no reason")
+            items[fields[0]] = fields[1]
+    return items
+
+
 # REPORT
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
         self.lines = 0
+        try:
+            self.pending = pending_items() if pending is None else pending
+        except (OSError, LayoutError) as error:
+            self.pending = {}
+            self.item(False, 'pending_list', 'cannot_read', str(error).replace(' ', '_'))
 
-    def item(self, ok, name, figure, limit):
+    # A listed item is named by the key that signoff/pending gives it.
+    def item(self, ok, name, figure, limit, key=None):
         self.lines += 1
+        if not ok and key in self.pending:
+            print(f"PENDING {name} {figure} {limit} listed_as_{key}", flush=True)
+            return
         if not ok:
             self.failed += 1
         print(f"{'PASS' if ok else 'FAIL'} {name} {figure} {limit}", flush=True)

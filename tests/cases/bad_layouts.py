@@ -95,7 +95,8 @@ def sync_at_end(text):
         if flop:
             break
         buffer = re.search(r'\( (\S+) Y \)', line).group(1)
-        line = re.search(r'^    - .*\( ' + re.escape(buffer) + r' A \).*$', nets, re.M).group(0)
+        # a long net goes on over several lines
+        line = re.search(r'^    - [^;]*?\( ' + re.escape(buffer) + r' A \)[^;]*;', nets, re.M).group(0)
     flop = flop.group(1)
     return text.replace(f' {flop} ', ' u_request_sync.first$_DFF_P_ ')
 
@@ -212,6 +213,10 @@ CASES = [
     ('port_slvt_share', 'afd_port', TARGETS, more_slvt, 'slvt_share', []),
     ('port_hold_buffers', 'afd_port', TARGETS, hold_buffers, 'hold_buffer_area', []),
     ('port_targets_def_missing', 'afd_port', TARGETS, 'missing', 'check_targets', []),
+    ('port_pending_other_item', 'afd_port', FLOORPLAN, pin_to_north, 'pin_side_all',
+     [('pending', 'utilization_afd_port set ages at the released outline\n')]),
+    ('port_pending_without_reason', 'afd_port', FLOORPLAN, None, 'pending_list',
+     [('pending', 'utilization_afd_port\n')]),
 ]
 
 
@@ -223,9 +228,18 @@ def main():
     for name, level, checker, edit, item, extra in CASES:
         if wanted and name not in wanted:
             continue
+        # Cases read no pending list unless they bring their own, so that a
+        # listed item cannot hide the fault that a case plants.
         arguments = []
+        environment = dict(os.environ, CHECK_PENDING='')
         for value in extra:
-            arguments.append(flow_copy(*value) if isinstance(value, tuple) else value)
+            if isinstance(value, tuple) and value[0] == 'pending':
+                pending = os.path.join(WORK, f'{name}.pending')
+                with open(pending, 'w') as handle:
+                    handle.write(value[1])
+                environment['CHECK_PENDING'] = pending
+            else:
+                arguments.append(flow_copy(*value) if isinstance(value, tuple) else value)
         path = os.path.join(WORK, f'{name}.def')
         if edit == 'missing':
             if os.path.exists(path):
@@ -239,7 +253,7 @@ def main():
             with open(path, 'w') as handle:
                 handle.write(text)
         run = subprocess.run(checker + [level, '--def', path, '--build', BUILD] + arguments,
-                             capture_output=True, text=True)
+                             capture_output=True, text=True, env=environment)
         failures = [line for line in run.stdout.splitlines() if line.startswith(f'FAIL {item} ')]
         seen = run.returncode != 0 and failures
         missed += 0 if seen else 1
