@@ -273,11 +273,15 @@ Port partition bench
 "Port partition" specifies its pins, and is the bench of the partition's
 sign-off. Its model (package ``afd_port_model_pkg``) takes the flow table,
 hashes and verdict type of the top-level model, counts epochs without the
-12-bit wrap, and steps the four scrubbers cycle by cycle from the epoch rule
-of the interface, claims included, so every ``SCRUB_POSITION`` read and
-every verdict after a claim has one right value. It is the reference for
-claims. The bench drives ``in_epoch``, ``in_sample``, ``in_random`` and the
-share broadcast directly.
+12-bit wrap, and steps the four scrubbers cycle by cycle in the free cycles
+of their ways, so every ``SCRUB_POSITION`` read has one right value. It
+also counts the period starts that each set has seen since its last
+lookup, and fails where those set ages and the unwrapped ages would give
+different verdicts. A word that the unwrapped age retires while its 12-bit
+lag has come round again still stands in memory, in a dead set, so the
+model counts it as invalidated by that descriptor's write. The bench drives
+``in_epoch``, ``in_sample``, ``in_random`` and the share broadcast
+directly.
 
 From cycle 2 on the bench compares ``out_valid``, ``out_drop``,
 ``cfg_ack`` and ``cfg_rdata`` in every cycle, and ``out_handle`` with
@@ -319,15 +323,19 @@ request, the scrubber pointers, ``FAIR_SHARE`` and ``STATUS``.
      - 27,274
      - 0.18
    * - ``wrap``
-     - one wrap of the epoch at one increment every 16 cycles: 96 stale
-       flows under traffic miss after it, and so do the four words of an
-       idle port's last set. Then two flows of one way take turns at line
-       rate for about 65,000 cycles. That way's scrubber claims 985 of their
-       updates, its ``SCRUB_POSITION`` is read every 8,000 cycles, and it
-       must still clear a stale victim half the table ahead of its pointer.
-       The victim hits on release 1.0, which has no claims
-     - 70,714
-     - 0.71
+     - the epoch at one increment every 16 cycles, with period starts both
+       by single steps and by one step of 16. The scrubbers clear 96 stale
+       flows under traffic and the four words of an idle port's last set.
+       Then two flows of one way take turns at line rate for over 60,000
+       cycles, and that way's ``SCRUB_POSITION`` must not move. Victims in
+       that way of 246 sets reach the wrap of their epoch field with their
+       sets dead: they miss, are invalidated or taken by a sampled insert,
+       and hit again after the next start. One victim loses a start to its
+       own lookup, and one set is named by a protocol error just before.
+       Edge flows looked up from four cycles before a start to three after,
+       in sets that have seen one or two starts, still hit at lag 23
+     - 82,726
+     - 0.57
    * - ``sweep``
      - descriptors from R, the bypass and table boundary at R + 255 and
        R + 256, ``STATUS`` and the pointers read in every cycle around
@@ -362,20 +370,18 @@ request, the scrubber pointers, ``FAIR_SHARE`` and ``STATUS``.
      - 0.13, 0.12
    * - ``scrub``
      - pointers that wrap while idle and skip a held set, collision rounds
-       on all four ways with no claim, a table read in the scrubber's check
-       cycle. Then claims on way 0 while flows of sets 10 and 20 take turns
-       on it: a new flow of set 30 whose insertion is lost and which misses
-       four slots later, a lost update probed at q - 1 and q, a lost
-       invalidation that the scrubber then writes itself, a lost
-       invalidation beside a merged word, and ways 0 and 1 claimed in one
-       cycle. In each way, a lost insertion into the only free way of a set
-       and, two cycles later, another flow of that set that must take the
-       way. ``SCRUB_POSITION`` of way 0 is read 18 times after way 0 has had
-       no free cycle for more than 63 cycles
-     - 16,934
-     - 0.16
+       on all four ways, a table read in the scrubber's check cycle. Then
+       flows of sets 10 and 20 write way 0 in every write cycle while 32 new
+       flows are inserted and hit, K takes 20 updates of 16,000 bytes,
+       unsampled misses invalidate 19 stale words and Y merges three times.
+       With the epoch standing still, K, Y, F and G are then probed at q - 1
+       and q. Ways 0 and 1 are busy together, and in each way a flow takes
+       the only free way of a set, which the set's next flow must find
+       taken. The pointer of a busy way must not move between reads
+     - 18,993
+     - 0.08
 
-The runs take 1.8 s together in Verilator. Release 1.1's sign-off run of
+The runs take 1.4 s together in Verilator. Release 1.1's sign-off run of
 the partition (run 024) gives coverage of 98.6 % of lines and 97.1 % of
 branches. Of the four points left, one is the queue-error count, which 16
 queues cannot reach, one is a ``default`` arm of the scrubber's phase, and
@@ -615,7 +621,7 @@ Known weaknesses
   the invalidation of stale ways and the per-cycle ``in_epoch`` register
   are shown only by the partition bench's ``wrap`` run.
 - The ``if (conflict)`` arm of the scrubber is never taken in any run. The
-  partition model counts 61 cancelled scrubber writes in ``scrub``, and the
+  partition model counts 60 cancelled scrubber writes in ``scrub``, and the
   RTL's pointer matches each of them, so those writes are cancelled by the
   hold or stage-2 terms before the conflict check is reached.
 
