@@ -188,9 +188,9 @@ gives what holds for it now. Partition bench runs are marked as such.
      - Each set has an age in registers. A set that no descriptor has
        looked up for two periods of 1,024 epochs reads as stale, whatever
        its epoch fields give, and no scrubber is needed for it.
-     - partition bench ``wrap``: a way kept busy past the wrap with a stale
-       victim in an untouched set, which misses; the age cases of the
-       partition bench (verification notes)
+     - partition bench ``wrap``: a way kept busy for over 60,000 cycles,
+       with a victim in that way of each of 246 untouched sets, which
+       misses after the wrap and hits again after the next period start
    * - 17
      - Verdicts that depend on the scrubbers would need a scrubber in the
        top-level model, which has none.
@@ -213,7 +213,8 @@ gives what holds for it now. Partition bench runs are marked as such.
      - medium
      - The bound rests on the set ages: a set that is not dead holds only
        words less than 3,096 increments old, so their 12-bit lag is exact.
-     - partition bench ``wrap`` and the age cases
+     - partition bench ``wrap``: its victims, and its edge flows looked up
+       from four cycles before a period start to three after
    * - 20
      - Whether a descriptor invalidates a stale word depends on whether the
        scrubber cleared it first.
@@ -243,7 +244,7 @@ gives what holds for it now. Partition bench runs are marked as such.
      - No bound uses the scrubbers any more, and a step of 32 is far below
        an age period of 1,024, so every period start is seen once.
      - partition bench ``forward``: single steps of 13 to 32 after a quiet
-       stretch; the age cases (a start reached by a step)
+       stretch; ``wrap``: three period starts reached by a step of 16
    * - 24
      - The verification notes listed no run for a way that is never free.
      - low
@@ -369,5 +370,7 @@ it, shown against release 1.2.
      - Scrubbers use free cycles only, and every posted write is made. The
        set ages keep a stale word from hitting again under any traffic.
      - top-level ``busy_way`` runs ``insert`` and ``update`` (each fails on
-       release 1.2); the partition bench's busy-way cases
+       release 1.2); partition bench ``scrub``: inserts, updates,
+       invalidations and merges on a way written in every write cycle, each
+       of which fails on release 1.2
 

@@ -12,22 +12,18 @@ every register and counter.
 
 The table is modelled as if every descriptor wrote it at once, so the model
 has no posted writes, forwarding or scrubber of its own. The interface
-promises exactly that for descriptors two or three cycles apart, and a stale
-way behaves as an invalid one, as long as no scrubber claims a write. A
-scrubber can claim a write only once its way has been busy for 64 cycles in
-a row, the claimed cycle included, and a claim changes later verdicts
-(interface document, section "Epoch rule"). The model has no claims. Every
-run therefore follows the reads and posted writes of each way, with the
-timing that the interface gives them, from the descriptors and the model's
-table, and fails where a way could have been busy for 64 cycles in a row.
+promises exactly that for descriptors two or three cycles apart: every
+posted write is made, a stale way behaves as an invalid one, and the set
+ages keep a stale word from hitting again whatever the scrubbers have done
+(interface document, sections "Set ages" and "Scrubbers"). The bench still
+follows the reads and posted writes of each way, from the descriptors and
+the model's table with the timing that the interface gives them, and fails
+a run in which a way is busy for 64 cycles in a row. The design no longer
+needs that guard, and the ``busy_way`` bench below runs past it on purpose.
 The model also invalidates stale ways that a scrubber may already have
-cleared, so the count can only run high. In a probed copy of the RTL it
-never ran low in the twelve runs, outside the cycle in which ``rst_n``
-asserts, and it ran high only around resets and once in ``aging``. The
-``scrub`` run keeps every busy stretch of a way shorter than W = 63 cycles.
-The partition bench steps the scrubbers with their claims and is the
-reference for them. Any departure of the pipeline from the atomic table
-shows up as a wrong verdict.
+cleared, so the count can only run high. The partition bench steps the
+scrubbers and the set ages and is the reference for them. Any departure of
+the pipeline from the atomic table shows up as a wrong verdict.
 
 How the bench checks
 --------------------
@@ -207,7 +203,7 @@ simulators.
        set, each step bounded by the cycles between the reads; quotient
        edges; collisions of a scrubber with new flows in its own set,
        described below. The scrubbed way is never busy for more than 43
-       cycles in a row, so no scrubber claims a write
+       cycles in a row
      - 3
      - 31,100
      - 0.8
@@ -240,8 +236,8 @@ Just before it does, four blocker flows in four of those sets take turns at
 line rate, each writing way p, so that way p has a read or a write in every
 cycle and its scrubber waits. An opener, a flow in a blocker set that writes
 another way, then gives way p exactly one free cycle. Openers come often
-enough that way p is never busy for 63 cycles in a row, so the scrubber
-never claims a write. After a free cycle the scrubber has either read its
+enough that way p is never busy for 63 cycles in a row, which the bench's
+busy-way guard asks for. After a free cycle the scrubber has either read its
 set (its pointer stays) or written it (its pointer moves on), so the bench
 reads ``SCRUB_POSITION`` after each opener until the pointer stays. At that
 point the scrubber has read a stale word and must still write it.
@@ -419,44 +415,19 @@ because nothing they change reaches a pin:
 These were seen active in a probed copy of the RTL and are reasoned, not
 proved, to be invisible at the pins.
 
-Release 1.1's top sign-off draws the same 30 mutants, and its
-control draw falls on two lines of the claim. It catches 27 of 30 and
-18 of 20, with the three survivors above and two in the scrubber:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Mutant
-     - Check
-   * - ``afd_port_scrub.sv``: ``turn`` stuck at 1 in the write phase of
-       ``u_port3`` way 0
-     - the scrubber then leaves its write phase in a busy cycle. The
-       top-level bench keeps every way's busy stretch under 63 cycles and
-       tracks only way p of port p exactly, so no top run shows it. The
-       partition bench catches the same fault in way 0: ``wrap`` and
-       ``scrub`` read ``SCRUB_POSITION`` one set ahead of the model
-   * - ``afd_port_scrub.sv``: bit 3 of the wait count's increment inverted
-       in ``u_port1`` way 3
-     - the count then runs past 8 at once, so the claim comes early. No top
-       run waits that long; the partition bench's ``scrub`` catches the
-       fault in way 3 (``SCRUB_POSITION`` one ahead)
-
-Both were run by hand against the partition bench on a copy of release
-1.1's RTL with the fault made in that way only (run 024).
-
 The port partition's sign-off draws its own 30 and 20 mutants from the
 modules of ``afd_port``, and since run 021 it runs the partition's own bench
 (section "Port partition bench"). The top-level bench, with the partition
 where it stands, caught 24 of 30 and 20 of 20 there. The partition bench
-catches 27 of 30 and 20 of 20 (bars 26 and 14). Its one-cycle resets catch
-a lost reset of ``s3_valid``, its epoch wrap catches a scrubber that skips
-the idle port's last set, and its exact ``SCRUB_POSITION`` checks catch a
-wrong set compare in the scrubber's hold. Release 1.1's partition draw
-catches 27 of 30 and 20 of 20 as well: its first draw left a lost block of
-the in-flight word (``flight_blocks`` stuck at 0) alive, and ``forward``
-now sends a stale insert followed two or three cycles later by another
-descriptor of that set in every way. Three survive, in both releases:
+catches 28 of 30 and 20 of 20 (bars 26 and 14, run 031). Its one-cycle
+resets catch a lost reset of ``s3_valid``, its exact ``SCRUB_POSITION``
+checks catch a wrong set compare in the scrubber's hold, ``forward`` sends
+a stale insert followed two or three cycles later by another descriptor of
+that set in every way, and the victims of ``wrap``, one in every free set,
+catch every mutant drawn in ``afd_port_age.sv`` (ten in run 031's draw),
+since each such mutant acts on single sets. The first two of these
+mutants survive. The third survived one earlier draw of the same RTL and
+was set aside by the sign-off command in run 031's:
 
 .. list-table::
    :header-rows: 1
@@ -607,23 +578,35 @@ it calls for steers each packet's length from the predicted draw and the
 flow's counter so that the quotient falls where the seventh digit decides,
 and was not written.
 
+``busy_way_tb`` (``tests/busy_way/busy_way_tb.sv``, runs ``insert`` and
+``update``, about 4,400 cycles each) keeps way 0 of port 0 busy in every
+cycle with two flows of sets 10 and 20 that take turns from cycle
+r + 4,110, far past the 63 busy cycles of the bench's guard, and checks
+every verdict against the model. ``insert`` puts a sampled flow of set 30
+in the slots of t + 64 and t + 72 with a loop share of 0, so its second
+packet must hit and drop. ``update`` sizes a later packet of one flow, from
+the model's counter and drop draw, so that it drops at the full count and
+not at a count 1,000 bytes lower. Both failed on release 1.2, whose
+scrubbers took a write cycle of a busy way and lost that write
+(``runs/excerpts/031_busy_way_fail.txt``), and both pass on release 1.3.
+They are extra benches of ``afd_top_lp``, so they run under its coverage
+and mutant checks.
+
 Known weaknesses
 ----------------
 
-- A scrubber whose way has been busy for 64 cycles in a row can claim a
-  write, and that write is lost. A way that is never free loses up to one in
-  32 of its writes. The counter of one of two flows that take turns on such
-  a way reads up to 1/16 low, so that flow keeps up to about 7 % above its
-  share. A lost insertion leaves the flow unpoliced until its next sampled
-  miss. The top-level model has no claims, so at the top these effects are
-  only checked to be absent.
-- The top-level bench reaches no epoch wrap, so at the top the scrubbers,
-  the invalidation of stale ways and the per-cycle ``in_epoch`` register
-  are shown only by the partition bench's ``wrap`` run.
-- The ``if (conflict)`` arm of the scrubber is never taken in any run. The
-  partition model counts 60 cancelled scrubber writes in ``scrub``, and the
-  RTL's pointer matches each of them, so those writes are cancelled by the
-  hold or stage-2 terms before the conflict check is reached.
+- The top-level bench reaches no age period, which takes at least
+  1,024 x 1,024 cycles at the top, and no epoch wrap. At the top the set
+  ages, the invalidation of stale ways and the per-cycle ``in_epoch``
+  register are therefore shown only by the partition bench's ``wrap`` run.
+- An age period of 256 or 512 epochs would behave as one of 1,024 under
+  every legal ``in_epoch``, so no test can tell those periods apart. Only
+  the bounds on a word's age differ, and all three keep them.
+- The ``if (conflict)`` arm of the scrubber's check cycle is never taken in
+  any run. The partition model counts the cancelled scrubber writes in
+  ``scrub``, and the RTL's pointer matches each of them, so those writes are
+  cancelled by the hold or stage-2 terms before the conflict check is
+  reached.
 
 Running
 -------
