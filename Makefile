@@ -57,7 +57,7 @@ build/%/place.v build/%/place.compare.v: build/%/place.odb flow/common/netlist.t
 include ci.mk
 
 # FULL SIGN-OFF
-# Release 1.2: every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run
+# Every level from its RTL to GDS, then the sign-off command on each level, partitions first, one run
 # at a time, and beside them the project's own checks, which read only the built layouts. A failing item stops
 # nothing here: each result is kept, and the target fails at the end if any did.
 SIGNOFF_LEVELS = afd_port_lp afd_fair_lp afd_top_lp
@@ -96,9 +96,10 @@ signoff:
 # release 1.0's layouts with the functional ECO of afd_port, which its own make applies.
 RELEASE_COMMIT_1.0 = 3718abbeca871612cebdb961514d5b1eabd9181d
 RELEASE_COMMIT_1.1 = 44df9560ecf40e69c1ab209c3ea253375bc6d66d
+RELEASE_COMMIT_1.2 = 9481dc897c91a4342e35fff1091b2fff965bfbdf
 RELEASE_GOALS ?= signoff
 RELEASE_SIGNOFF ?=
-RELEASES = 1.0 1.1
+RELEASES = 1.0 1.1 1.2
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:

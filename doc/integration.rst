@@ -8,8 +8,9 @@ behaviour are specified in the interface document. These notes give what
 the chip needs around the block: the clock latency to match, the port
 budgets, where the pins are, the power grid and the scan chains.
 
-Release 1.2 (run 029) is the current release. Its figures are in section
-"Changes in release 1.2" where they differ from release 1.1's; the tables
+Release 1.3 (run 031) is the current release. Its changes are in section
+"Changes in release 1.3", and release 1.2's figures in section "Changes in
+release 1.2" where they differ from release 1.1's; the tables
 of the other sections give release 1.1's layouts (run 028), and each
 build's hand-off writes its own clock latency table
 (``build/handoff/clock_latency.tsv``). Figures that rest on the timing of
@@ -623,3 +624,31 @@ placed release 1.1:
   level are new (section "Hand-off views").
 - Every gate's test enable is ``scan_en``, so shift mode clocks every flop
   as before; the chains are stitched again by location.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 mends the flow table of ``afd_port``: every posted write is
+made, the scrubbers use free cycles only, and each set keeps an age in
+registers (plan, section "Set ages"). Every level was laid out again from
+its RTL. For a chip that has already placed release 1.2:
+
+- The function at the pins changes only where a way of a port was busy in
+  every cycle for more than 63 cycles. Release 1.2 could then lose an
+  update or a sampled insertion; release 1.3 keeps them.
+- Every level keeps its outline, pins, pin order and floorplan, and the
+  partitions' LEF abstracts keep their sizes and pins. ``afd_port``'s
+  obstructions follow its new cells and wires.
+- ``afd_port``'s Liberty views are new. At SS its clock-to-output fell by
+  up to 74 ps (``cfg_rdata``) and its setup and hold requirements grew by
+  up to 50 ps; at FF by up to 36 ps and 23 ps. Each figure compares the
+  first table value of an arc with release 1.2's
+  (``scripts/compare_views.py`` on a rebuild of release 1.2's ``afd_port``
+  by ``make release-1.2`` and on run 031's views). ``afd_fair`` was laid
+  out again from unchanged inputs, and every figure that the sign-off
+  record compares is release 1.2's.
+- Budgets, clock aims and the top's pin table keep release 1.2's values.
+  The levels' budget check passes at SS and FF on run 031's layouts.
+- The GDS, netlists, SPEF and clock latency figures of ``afd_port`` and the
+  top are new (section "Hand-off views").
+

@@ -21,16 +21,16 @@ Levels and units
      - Instances
      - Units
      - Cells (plan)
-     - Cells synthesized (run 022)
-     - Cells placed (run 022)
+     - Cells synthesized (run 031)
+     - Cells routed (run 031)
      - Memories
    * - ``afd_top``
      - 1
      - intake, epoch timer, register block and its clock crossing, verdict
        output, broadcast decode
      - 10,000
-     - 7,903
-     - 15,290
+     - 7,926
+     - 16,366
      - none
    * - ``afd_port``
      - ``u_port0`` to ``u_port3``
@@ -38,20 +38,20 @@ Levels and units
        posted writes, sweep, scrubbers and set ages, divider, drop compare, per-queue
        shares and counters
      - 22,000 each
-     - 13,910 each
-     - 16,874 each
+     - 15,505 each
+     - 17,948 each
      - 4 x ``fakeram_256x64``
    * - ``afd_fair``
      - ``u_fair``
      - latest-depth array, loop engine, loop state, broadcast
      - 18,000
-     - 15,850
-     - 18,117
+     - 16,048
+     - 17,967
      - 1 x ``fakeregfile_64x64``
 
 The specification's figure of 116,000 cells is an estimate.
 ``QUEUES_PER_PORT`` is at 16, the top of its range, and no logic is added to
-reach a size. Run 022 routes 100,903 cells flat (four ``afd_port`` copies,
+reach a size. Run 031 routes 106,125 cells flat (four ``afd_port`` copies,
 ``afd_fair`` and the top's own), not counting memories, tap cells and
 fillers.
 
