@@ -52,6 +52,14 @@ top = "busy_way_tb"
 files = ["model/afd_model.sv", "tests/busy_way/busy_way_tb.sv"]
 plusargs = ["+test=insert", "+test=update"]
 
+# SET AGES
+# Lookups that take turns in one group of 16 sets, and flows across the first two age-period starts at the
+# shortest epoch, on every port, checked against the model.
+[[extra_bench]]
+top = "ages_tb"
+files = ["model/afd_model.sv", "tests/ages/ages_tb.sv"]
+plusargs = ["+test=group", "+test=period"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
