@@ -190,7 +190,8 @@ gives what holds for it now. Partition bench runs are marked as such.
        its epoch fields give, and no scrubber is needed for it.
      - partition bench ``wrap``: a way kept busy for over 60,000 cycles,
        with a victim in that way of each of 246 untouched sets, which
-       misses after the wrap and hits again after the next period start
+       misses after the wrap and hits again after the next period start;
+       top-level ``ages_tb``: flows across two period starts on every port
    * - 17
      - Verdicts that depend on the scrubbers would need a scrubber in the
        top-level model, which has none.

@@ -592,13 +592,36 @@ scrubbers took a write cycle of a busy way and lost that write
 They are extra benches of ``afd_top_lp``, so they run under its coverage
 and mutant checks.
 
+``ages_tb`` (``tests/ages/ages_tb.sv``) checks the set ages at the pins of
+every port, every verdict against the model, on a queue with a loop share
+of 0 where a hit always drops and every miss is inserted. ``group`` (1,472
+cycles) has four flows whose sets lie in one group of 16 take turns, with a
+flow of another group between rounds, and no period start. ``period``
+(2,110,196 cycles, about 32 s) sets EPOCH_CYCLES to its minimum of 1,024
+and runs to epoch 2,057, past the period starts at 1,024 and 2,048. A flow
+of group 7 is looked up every 8 epochs and around both starts, each lookup
+followed by a protocol error that names another set, and must always hit.
+Four flows a port are first looked up from four cycles before to three
+after each start and must hit 40 cycles later, and one flow, looked up
+before the first start and after the second, must miss and then hit. The
+model counts epochs modulo 4,096, which decides every verdict below a wrap
+as the set ages do. The bench fails on copies of the RTL with the period
+start's condition inverted in ``u_port1``, ``period_bit_q`` held at 0 in
+``u_port3`` and ``s3_touch`` inverted in group 7 of ``u_port2``, the three
+survivors of run 031's first top-level draw that it was written for
+(``runs/excerpts/031_ages_bench.txt``). The fourth, ``reset || touched``
+held at 1, keeps every set from dying, which changes a verdict only after
+an epoch wrap, at least 4,194,304 cycles at the top. The partition bench's
+``wrap`` fails on the same fault (a copy whose dead flag never sets, 253
+errors).
+
 Known weaknesses
 ----------------
 
-- The top-level bench reaches no age period, which takes at least
-  1,024 x 1,024 cycles at the top, and no epoch wrap. At the top the set
-  ages, the invalidation of stale ways and the per-cycle ``in_epoch``
-  register are therefore shown only by the partition bench's ``wrap`` run.
+- No top-level run reaches an epoch wrap, which takes at least 4,194,304
+  cycles at the top. ``ages_tb`` reaches two age-period starts, but a dead
+  set whose words' 12-bit lag has wrapped, and the invalidation of such
+  words, are shown only by the partition bench's ``wrap`` run.
 - An age period of 256 or 512 epochs would behave as one of 1,024 under
   every legal ``in_epoch``, so no test can tell those periods apart. Only
   the bounds on a word's age differ, and all three keep them.
