@@ -554,7 +554,9 @@ the locked bench alone, which is what a release run counts, 26 of 30 and
 are bit 28 of a packet counter, which no short run reaches, two scrubber
 terms that release 1.1 also left, and, in the control draw, a read request
 held in an SRAM's enable, which only adds reads that nothing uses.
-``afd_top``'s draw catches 28 of 30 and 17 of 20 (run 029). One survivor of its control
+``afd_top``'s draw catches 27 of 30 and 18 of 20 with every bench (CI at ``290f355``), and
+27 of 30 and 16 of 20 by the locked bench alone, which binds at a release (run 031). Its
+survivors in the set ages are described with ``ages_tb`` below. One survivor of its control
 draw lies in release 1.2's new code: ``below[2]`` of ``u_port1``'s divider
 held at 1 where it clears ``above``. In the mutated netlist that term
 compares bits [3:2] of its stage's draw register, which only the seventh
@@ -605,15 +607,25 @@ Four flows a port are first looked up from four cycles before to three
 after each start and must hit 40 cycles later, and one flow, looked up
 before the first start and after the second, must miss and then hit. The
 model counts epochs modulo 4,096, which decides every verdict below a wrap
-as the set ages do. The bench fails on copies of the RTL with the period
-start's condition inverted in ``u_port1``, ``period_bit_q`` held at 0 in
-``u_port3`` and ``s3_touch`` inverted in group 7 of ``u_port2``, the three
-survivors of run 031's first top-level draw that it was written for
-(``runs/excerpts/031_ages_bench.txt``). The fourth, ``reset || touched``
-held at 1, keeps every set from dying, which changes a verdict only after
-an epoch wrap, at least 4,194,304 cycles at the top. The partition bench's
-``wrap`` fails on the same fault (a copy whose dead flag never sets, 253
-errors).
+as the set ages do. It was written for four survivors of run 031's first
+top-level draw, all in the set ages. It fails on hand-made copies of the
+RTL with the period start's condition inverted in ``u_port1``,
+``period_bit_q`` held at 0 in ``u_port3`` and ``s3_touch`` inverted in group
+7 of ``u_port2`` (``runs/excerpts/031_ages_bench.txt``), and the draw that
+runs every bench (CI at ``290f355``) catches the last two. Two survive:
+
+- ``reset || touched`` held at 1 in ``u_port1`` keeps every set from dying,
+  which changes a verdict only after an epoch wrap, at least 4,194,304
+  cycles at the top. The partition bench's ``wrap`` fails on the same
+  fault (a copy whose dead flag never sets, 253 errors).
+- The period start's condition inverted in ``u_port1``: the draw's mutant
+  acts on one set's dead flag, where the hand-made copy inverted it for
+  every flag. That set then dies after one start and one lookup of another
+  set of its group. Catching it takes every set looked up shortly before a
+  start and again after it, with another set of its group first. Such a
+  sweep of all 256 sets was written, but its compilation in the simulator
+  had not finished after ten minutes, and it was not kept. This survivor
+  stays open.
 
 Known weaknesses
 ----------------

@@ -100,3 +100,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-22,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.2 clean make signoff at e030767 on a replaced machine; SIGNOFF PASS; record check 17 of 17 equal to run 029
 030,2026-12-22,afd_top_lp,signoff,+41.4,0,+6.7,0,0,2162.0,release 1.2 clean make signoff at e030767 on a replaced machine; SIGNOFF PASS with the power goal (145.56 mW); record check 20 of 20; every own check passes
 030,2026-12-22,afd_top_lp,mutants,,,,,,,divider bench added: bench coverage and mutants PASS (--only); the divider survivor still survives (seventh digit not reached)
+031,2026-12-23,afd_port,layout,+8.2,0,+12.9,0,,2870.7,set ages with the flow's own hold repair (BUFx2 and BUFx4); router's figures; utilization 57.94 %
+031,2026-12-23,afd_port,layout,+5.1,0,+8.3,0,,2771.8,hold repair with the kit's delay cells (kept); router's figures; utilization 56.94 %
+031,2026-12-23,afd_port,layout,+12.4,0,+10.7,0,,2786.0,the same with setup repair margins 20 and 10 ps cut to 10 and 5 ps; router's figures; utilization 57.1 %
+031,2026-12-23,afd_port_lp,signoff,+8.7,0,+8.6,0,0,2771.8,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS; 32.26 mW a copy; utilization 56.94 % listed in signoff/pending; release run PASS (record 17 of 17)
+031,2026-12-23,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS; every figure equal to release 1.2's; release run PASS (record 17 of 17)
+031,2026-12-23,afd_top_lp,signoff,+43.2,0,+9.4,0,0,2144.6,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS with the power goal (143.40 mW); flat setup SS +17.3 and hold FF +8.1; insertion 525.8; skew 86.7; own checks pass but utilization (pending); release run PASS at 290f355 (record 20 of 20)
