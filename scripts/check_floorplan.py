@@ -90,15 +90,21 @@ class Checker:
                          f"{utilization:.2f}%", f"{band[0]}-{band[1]}%", key=f"utilization_{self.level}")
         self.areas = (cells, macros, core_area)
 
-        # the flow's own outline settings
+        # the flow's own outline settings: a core sized from the netlist at 54 % and the level's aspect ratio,
+        # or a die kept at the level's aspect ratio
         text = self.flow_text(f"{self.level}/floorplan.tcl")
-        match = re.search(r'released_outline\s+([\d.]+)\s+([\d.]+)', text)
-        if not match:
-            self.report.item(False, 'outline_settings', 'missing', 'released_outline')
-        else:
-            die_w, die_h = float(match.group(1)), float(match.group(2))
+        sized = re.search(r'partition_outline\s+([\d.]+)\s+([\d.]+)', text)
+        kept = re.search(r'released_outline\s+([\d.]+)\s+([\d.]+)', text)
+        if sized:
+            wanted, ratio = float(sized.group(1)), float(sized.group(2))
+            ok = abs(wanted - 0.54) < 1e-9 and abs(ratio - target) < 1e-9
+            self.report.item(ok, 'outline_settings', f"sized_{wanted}/{ratio}", f"0.54/{target}")
+        elif kept:
+            die_w, die_h = float(kept.group(1)), float(kept.group(2))
             ok = abs(die_w / die_h - target) <= ASPECT_TOLERANCE * target
-            self.report.item(ok, 'outline_settings', f"{die_w}x{die_h}", f"aspect_{target}")
+            self.report.item(ok, 'outline_settings', f"kept_{die_w}x{die_h}", f"aspect_{target}")
+        else:
+            self.report.item(False, 'outline_settings', 'missing', 'partition_outline_or_released_outline')
 
     # MACROS
     def macro_list(self, master):

@@ -12,6 +12,8 @@ link_design afd_fair
 scan_swap_flops
 
 # OUTLINE
+# Release 1.0's outline, sized for its netlist at 54 % (plan, section
+# "Outlines").
 lassign [released_outline 109.728 54.880] die core
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 partition_tracks
@@ -33,9 +35,10 @@ partition_taps
 
 # PINS
 # Depth lanes on the north edge; broadcast, configuration, clock, reset and
-# scan on the south edge toward the spine. The pins keep release 1.1's
-# places, which the top's floorplan and routing rest on, whatever the
-# netlist, so the file sets each one.
+# scan on the south edge toward the spine. The file sets each pin in release
+# 1.1's order, at its fraction of the edge (the same place, as the outline is
+# release 1.0's).
 source flow/afd_fair/pins.tcl
+released_pins_check
 
 save_stage floorplan

@@ -13,7 +13,11 @@ link_design afd_port
 scan_swap_flops
 
 # OUTLINE
-lassign [released_outline 123.984 82.656] die core
+# Port buffers, the clock tree, timing repair and hold buffers took the cell
+# area from 2,272.6 um2 after the scan swap to 2,508.2 um2 routed, with an
+# outline sized for the netlist alone (run 013).
+set cell_growth 1.104
+lassign [partition_outline 0.54 1.5 $cell_growth] die core
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 partition_tracks
 
@@ -74,9 +78,9 @@ partition_taps
 
 # PINS
 # All on the south edge on M5: descriptor in the west, verdict in the east,
-# broadcast and configuration between them, clock in the middle. The pins
-# keep release 1.1's places, which the top's floorplan and routing rest on,
-# whatever the netlist, so the file sets each one.
+# broadcast and configuration between them, clock in the middle. The file
+# sets each pin in release 1.1's order, at its fraction of the edge.
 source flow/afd_port/pins.tcl
+released_pins_check
 
 save_stage floorplan

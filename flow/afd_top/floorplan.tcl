@@ -97,8 +97,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # PINS
 # Descriptors west and verdicts east in the spine band, depth lanes in the
 # north channel, register port, clocks, resets and scan in the south channel.
-# The pins keep release 1.1's places and order, which the chip's floorplan
-# rests on, whatever the netlist, so the file sets each one.
+# The file sets each pin in release 1.1's order, at its distance from the
+# middle of its channel or of the spine band.
+set pin_places centre
 source flow/afd_top/pins.tcl
+released_pins_check
 
 save_stage floorplan

@@ -201,7 +201,7 @@ CASES = [
     ('port_flow_routes_m7', 'afd_port', FLOORPLAN, None, 'routing_layer_settings',
      ['--flow', ('flow_routes_m7', 'afd_port/place.tcl', '-signal M2-M6', '-signal M2-M7')]),
     ('port_flow_outline', 'afd_port', FLOORPLAN, None, 'outline_settings',
-     ['--flow', ('flow_outline', 'afd_port/floorplan.tcl', 'released_outline 123.984 82.656', 'released_outline 123.984 92.656')]),
+     ['--flow', ('flow_outline', 'afd_port/floorplan.tcl', 'partition_outline 0.54 1.5', 'partition_outline 0.58 1.5')]),
     ('port_def_truncated', 'afd_port', FLOORPLAN, truncated, 'check_floorplan', []),
     ('port_def_unknown_statement', 'afd_port', FLOORPLAN, unknown_statement, 'check_floorplan', []),
     ('port_def_no_nets', 'afd_port', FLOORPLAN, no_nets, 'check_floorplan', []),
