@@ -129,7 +129,8 @@ pnr-afd_top: place-afd_top $(BUILD)/afd_top/afd_top_place.png
 pnr: $(addprefix pnr-,$(PNR_LEVELS))
 
 # RELEASED PINS
-# Each level's pins keep release 1.1's places (flow/LEVEL/pins.tcl). The files are written from release 1.1's
+# Each level's pins keep release 1.1's sides, layers, shapes and order (flow/LEVEL/pins.tcl), and the floorplan
+# carries their places from release 1.1's die onto the current one. The files are written from release 1.1's
 # layouts, which make release-1.1 RELEASE_GOALS=eco rebuilds under build/release/1.1.
 RELEASED_BUILD ?= build/release/1.1/build
 released_def_afd_port = $(RELEASED_BUILD)/eco/tree/afd_port/final.def
