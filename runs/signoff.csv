@@ -62,18 +62,18 @@ afd_port_eco,wire_length_um,99734.3
 afd_port_lp,bench_cycles,10628
 afd_port_lp,bench_latency_cycles,14
 afd_port_lp,bench_verdicts_per_kcycle,500
-afd_port_lp,cell_area_um2,2771.85
-afd_port_lp,core_area_um2,9801.96
-afd_port_lp,die_area_um2,10248
+afd_port_lp,cell_area_um2,2785.01
+afd_port_lp,core_area_um2,10346.2
+afd_port_lp,die_area_um2,10823.2
 afd_port_lp,excepted_endpoints,0
 afd_port_lp,exceptions,2
-afd_port_lp,hold_slack_ns,0.008553
+afd_port_lp,hold_slack_ns,0.008907
 afd_port_lp,period_ns,0.84
-afd_port_lp,power_mw,32.2564
-afd_port_lp,setup_slack_ns,0.008685
+afd_port_lp,power_mw,32.2536
+afd_port_lp,setup_slack_ns,0.009624
 afd_port_lp,synth_cells,15501
 afd_port_lp,timed_endpoints,14806
-afd_port_lp,wire_length_um,98570.2
+afd_port_lp,wire_length_um,99183.6
 afd_top,bench_cycles,14814
 afd_top,bench_latency_cycles,18
 afd_top,bench_verdicts_per_kcycle,2000
@@ -111,18 +111,18 @@ afd_top_eco,wire_length_um,213203
 afd_top_lp,bench_cycles,14814
 afd_top_lp,bench_latency_cycles,18
 afd_top_lp,bench_verdicts_per_kcycle,2000
-afd_top_lp,cell_area_um2,2144.62
-afd_top_lp,core_area_um2,62366
-afd_top_lp,die_area_um2,63482.1
-afd_top_lp,energy_pj_per_verdict,60.228
+afd_top_lp,cell_area_um2,2181.78
+afd_top_lp,core_area_um2,65226.5
+afd_top_lp,die_area_um2,66375.9
+afd_top_lp,energy_pj_per_verdict,60.3219
 afd_top_lp,excepted_endpoints,352
 afd_top_lp,exceptions,10
-afd_top_lp,hold_slack_ns,0.009411
+afd_top_lp,hold_slack_ns,0.005821
 afd_top_lp,max_delays_ns,0.84
 afd_top_lp,period_ns,0.84
-afd_top_lp,power_mw,143.4
-afd_top_lp,setup_slack_ns,0.04323
-afd_top_lp,synth_cells,7921
+afd_top_lp,power_mw,143.624
+afd_top_lp,setup_slack_ns,0.053206
+afd_top_lp,synth_cells,7907
 afd_top_lp,throughput_mpps,2380.95
 afd_top_lp,timed_endpoints,13132
-afd_top_lp,wire_length_um,213439
+afd_top_lp,wire_length_um,218381
