@@ -1,17 +1,18 @@
 Integration
 ===========
 
-THIES-AFD is handed over as one hardened block, ``afd_top``, 259.968 x
-244.192 um, which holds the four ``afd_port`` copies (``u_port0`` to
+THIES-AFD is handed over as one hardened block, ``afd_top``, 266.784 x
+248.800 um, which holds the four ``afd_port`` copies (``u_port0`` to
 ``u_port3``) and ``afd_fair`` (``u_fair``). Its pins, registers and reset
 behaviour are specified in the interface document. These notes give what
 the chip needs around the block: the clock latency to match, the port
 budgets, where the pins are, the power grid and the scan chains.
 
-Release 1.3 (run 031) is the current release. Its changes are in section
+Release 1.3 (run 032) is the current release. Its changes are in section
 "Changes in release 1.3", and release 1.2's figures in section "Changes in
-release 1.2" where they differ from release 1.1's; the tables
-of the other sections give release 1.1's layouts (run 028), and each
+release 1.2" where they differ from release 1.1's. The pin table and the
+reserved tracks give run 032's layouts, the other tables release 1.1's
+(run 028), and each
 build's hand-off writes its own clock latency table
 (``build/handoff/clock_latency.tsv``). Figures that rest on the timing of
 the SRAM and register-file macros are estimates, because the kit gives
@@ -249,33 +250,33 @@ Pins
    * - west
      - 280
      - M4, M6
-     - y = 83.7 to 102.6
+     - y = 86.0 to 104.9
      - ``dsc2_*``, ``dsc3_*``, ``dsc0_valid``, ``dsc1_valid``
    * - west
      - 276
      - M4, M6
-     - y = 142.8 to 160.5
+     - y = 145.1 to 162.8
      - the rest of ``dsc0_*`` and ``dsc1_*``
    * - east
      - 40
      - M4, M6
-     - y = 83.7 to 91.6
+     - y = 86.0 to 93.9
      - ``vrd2_*``, ``vrd3_*``, valid and drop of ports 0 and 1
    * - east
      - 32
      - M4, M6
-     - y = 158.7 to 160.5
+     - y = 161.0 to 162.8
      - ``vrd0_handle``, ``vrd1_handle``
    * - north
      - 108
      - M5, M7
-     - x = 129.6 to 135.4
+     - x = 133.0 to 138.8
      - ``dep3_*``, ``dep2_*``, ``dep1_*``, ``dep0_*`` from west to east
    * - south
      - 120
      - M5, M7
-     - x = 124.5 to 135.4
-     - register port, ``clk`` (x = 128.336, M7), ``mgmt_clk`` (x = 130.428,
+     - x = 127.9 to 138.8
+     - register port, ``clk`` (x = 131.728, M7), ``mgmt_clk`` (x = 133.836,
        M5), resets, ``scan_en``, ``scan_in``, ``scan_out``
 
 The descriptor and verdict pins stand at the west and east ends of the
@@ -293,11 +294,12 @@ The partitions route on M1 to M6 and the top up to M7. M8 and M9 carry the
 power grid over the whole die, with the supply pins on M9, so the chip
 routes nothing across the block. Inside the block the partitions leave
 every third M6 track outside their strap bands to the top, 23 of the 84
-tracks in each 5.376 um strap period, 350 over each port copy and 235 over
+tracks in each 5.376 um strap period, 362 over each port copy and 235 over
 ``u_fair``. The top reserved them for its clock and the share broadcast. In
-run 022 the top has no signal wire on M1 to M7 over any partition and routes
-both in the channels, so these tracks are free. Over the partitions the top has
-only its power grid on M7 to M9.
+run 032 no signal wire of the top reaches more than 0.16 um inside a
+partition's outline on M1 to M7 (where it lands on a pin or passes in the
+partition's empty margin), so these tracks are free. Over the partitions
+the top has only its power grid on M7 to M9.
 
 Power grid
 ----------
@@ -636,19 +638,29 @@ its RTL. For a chip that has already placed release 1.2:
 - The function at the pins changes only where a way of a port was busy in
   every cycle for more than 63 cycles. Release 1.2 could then lose an
   update or a sampled insertion; release 1.3 keeps them.
-- Every level keeps its outline, pins, pin order and floorplan, and the
-  partitions' LEF abstracts keep their sizes and pins. ``afd_port``'s
-  obstructions follow its new cells and wires.
+- ``afd_port`` is 127.392 x 84.960 um (release 1.2: 123.984 x 82.656 um),
+  sized for its netlist at 54 % (plan, section "Outlines"), and its LEF
+  abstract has that size. Its 305 signal pins keep their edge, layer,
+  shape and order, each at the same fraction of the south edge, snapped to
+  the M5 tracks; its obstructions follow its new cells and wires.
+- ``afd_top`` is 266.784 x 248.800 um (259.968 x 244.192 um). The
+  partitions keep their rows, orientations and 12 um channels: the east
+  column starts at x = 139.392 um, ``u_fair`` stands at (78.528, 96.960) um
+  and the north row at y = 163.840 um. The top's pins keep their edge,
+  layer, shape and order, each as far from the middle of its channel or of
+  the spine band as before: the west and east pins 2.304 um higher, the
+  north and south pins 3.408 um (M5) or 3.392 um (M7) further east, and the
+  north and east pins on the moved edges (section "Pins").
+- ``afd_fair`` keeps its outline, its pins and its LEF abstract's size.
 - ``afd_port``'s Liberty views are new. At SS its clock-to-output fell by
-  up to 74 ps (``cfg_rdata``) and its setup and hold requirements grew by
-  up to 50 ps; at FF by up to 36 ps and 23 ps. Each figure compares the
-  first table value of an arc with release 1.2's
+  up to 68 ps (``out_handle[3]``, ``cfg_rdata``) and its setup and hold
+  requirements grew by up to 44 ps; at FF by up to 39 ps and 21 ps. Each
+  figure compares the first table value of an arc with release 1.2's
   (``scripts/compare_views.py`` on a rebuild of release 1.2's ``afd_port``
-  by ``make release-1.2`` and on run 031's views). ``afd_fair`` was laid
-  out again from unchanged inputs, and every figure that the sign-off
-  record compares is release 1.2's.
-- Budgets, clock aims and the top's pin table keep release 1.2's values.
-  The levels' budget check passes at SS and FF on run 031's layouts.
+  by ``make release-1.2`` and on run 032's views). ``afd_fair`` was laid
+  out again from unchanged inputs.
+- Budgets and clock aims keep release 1.2's values. The levels' budget
+  check passes at SS and FF on run 032's layouts.
 - The GDS, netlists, SPEF and clock latency figures of ``afd_port`` and the
   top are new (section "Hand-off views").
 

@@ -399,13 +399,17 @@ over the scan netlist's cell area:
 
 The die adds 1.08 um (four rows) on every side and has the planned aspect
 ratio. The width is then rounded up to the M5 pitch, the height to the next
-mirror-safe value, and the core down to whole sites and rows. The scripts
-redo this for every netlist, so the figures below move with the RTL; they
-are from the netlists with ``QUEUES_PER_PORT`` = 16 (13,910 and 15,850
-cells), routed in run 022. A growth that is 1 % off its factor
-moves the routed utilization by 0.3 point in ``afd_port`` and 0.5 point in
-``afd_fair``. The floorplan check accepts 53 to 55 % on the routed layout,
-and the factor is measured again when a routed result leaves that band.
+mirror-safe value, and the core down to whole sites and rows.
+``afd_port``'s floorplan redoes this for every netlist, so its outline
+moves with the RTL. ``afd_fair`` keeps the die that the same sizing gave it
+at release 1.0, since its routed utilization has stayed inside the band
+since; it is sized again when a routed result leaves the band. A growth
+that is 1 % off its factor moves the routed utilization by 0.3 point in
+``afd_port`` and 0.5 point in ``afd_fair``. The floorplan check accepts 53
+to 55 % on the routed layout, and the factor is measured again when a
+routed result leaves that band. The figures below are from the netlists
+with ``QUEUES_PER_PORT`` = 16 (15,505 and 16,048 cells), routed in run 032;
+``afd_port``'s routed cells came to 1.103 times its netlist's.
 
 .. list-table::
    :header-rows: 1
@@ -417,35 +421,35 @@ and the factor is measured again when a routed result leaves that band.
      - Routed cells (um2)
      - Routed utilization
    * - ``afd_port``
-     - 2,249.6 x 1.104 + 4 x 702.2
-     - 123.984 x 82.656
-     - 121.824 x 80.460
-     - 2,556.2
-     - 54.7 % (55.1 % with taps)
+     - 2,525.2 x 1.104 + 4 x 702.2
+     - 127.392 x 84.960
+     - 125.226 x 82.620
+     - 2,785.0
+     - 54.07 % (54.46 % with taps)
    * - ``afd_fair``
-     - 2,599.8 x 1.087 + 234.1
+     - 2,599.8 x 1.087 + 234.1 (release 1.0's netlist; 2,609.5 now)
      - 109.728 x 54.880
      - 107.568 x 52.650
-     - 2,835.5
-     - 54.2 % (54.6 % with taps)
+     - 2,804.6
+     - 53.65 % (54.03 % with taps)
    * - ``afd_top``
      - 
-     - 259.968 x 244.192
-     - 257.796 x 241.920
-     - 2,070.7
-     - 78.7 % (78.8 % with taps)
+     - 266.784 x 248.800
+     - 264.600 x 246.510
+     - 2,181.8
+     - 78.95 % (79.10 % with taps)
 
 The top is derived from the partitions' abstracts:
 
-- Width: 2 x 123.984 + 12.000 = 259.968 um. The east column starts at
-  x = 123.984 + 12.000 = 135.984 um, a multiple of 0.048 um.
-- Height: the south row stands on y = 0 (MX, 0 + 82.656 = 0.032 modulo
+- Width: 2 x 127.392 + 12.000 = 266.784 um. The east column starts at
+  x = 127.392 + 12.000 = 139.392 um, a multiple of 0.048 um.
+- Height: the south row stands on y = 0 (MX, 0 + 84.960 = 0.032 modulo
   0.064). The spine gaps above and below ``u_fair`` are the largest values
   up to 12 um that keep the next origin on the M6 grid, 12.000 um each.
-  ``u_fair`` is then at y = 94.656 um and the north row at
-  y = 94.656 + 54.880 + 12.000 = 161.536 um (2,524 M6 pitches), so the die
-  is 161.536 + 82.656 = 244.192 um tall.
-- ``u_fair`` is centred: x = 75.120 um, leaving 75.120 um of spine on each
+  ``u_fair`` is then at y = 96.960 um and the north row at
+  y = 96.960 + 54.880 + 12.000 = 163.840 um (2,560 M6 pitches), so the die
+  is 163.840 + 84.960 = 248.800 um tall.
+- ``u_fair`` is centred: x = 78.528 um, leaving 78.528 um of spine on each
   side for the intake (west) and the verdict logic (east).
 
 Channels are 12.000 um between the columns and 12.000 um between
@@ -461,8 +465,8 @@ strap pair that falls into that gap feeds no rail, and the rows at a pin
 edge are fed along their rails from the last pair before it. The middle pair
 is therefore moved by up to half a strap pitch so that this stretch of rail
 is equally long at both inner pin edges. It is 2.8 um with the middle pair
-1.728 um west of the centre, which leaves channels of 25.84 um (west) and
-29.31 um (east). ``afd_fair`` has its register file in the south-west
+2.112 um east of the centre, which leaves channels of 31.22 um (west) and
+27.10 um (east). ``afd_fair`` has its register file in the south-west
 corner, flipped so that its pins face east into the loop datapath.
 
 Pins
@@ -496,7 +500,7 @@ on the west and east edges, and M5 and M7 on the north and south edges.
    * - ``afd_top``
      - west
      - 556
-     - ``dsc*`` in the spine band, y = 81.5 to 156.4 um
+     - ``dsc*`` in the spine band, y = 86.0 to 162.8 um
    * - ``afd_top``
      - east
      - 72
@@ -504,17 +508,21 @@ on the west and east edges, and M5 and M7 on the north and south edges.
    * - ``afd_top``
      - north
      - 108
-     - ``dep*`` in the north channel, x = 121.3 to 132.3 um
+     - ``dep*`` in the north channel, x = 133.0 to 138.8 um
    * - ``afd_top``
      - south
      - 120
      - register port (83), clocks, resets and scan (37) in the south
-       channel
+       channel, x = 127.9 to 138.8 um
 
-The west band is 74.9 um long and holds 780 M4 and 585 M6 places at two
-tracks apart, so 556 pins fit with room to spare. The 11 um channel
-openings hold 114 M5 and 85 M7 places, which is enough for 108 and 120
-pins.
+The spine band, from the south row's edge to the north row's (y = 84.960
+to 163.840 um), is 78.9 um long and holds 821 M4 and 616 M6 places at two
+tracks apart, so 556 pins fit with room to spare. The 12 um channel
+openings hold 125 M5 and 93 M7 places, which is enough for 108 and 120
+pins. The pins keep release 1.1's sides, layers and order: each
+partition's pins keep their fraction of the edge, and the top's their
+distance from the middle of the channel or the spine band, so that they
+move with the outlines.
 
 Track reservation and straps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,7 +533,7 @@ strap pair (0.288 um wide, 0.096 um apart, centred on band tracks 4 and 10).
 A 0.288 um strap blocks three tracks on each side because wide metal needs
 0.072 um of spacing, so the pair fills tracks 1 to 13 of the band. Of the
 69 tracks outside the band, every third (band start + 3n + 1) belongs to the
-top: 23 tracks a period, 4.3 tracks a micron, and 350 over each port copy.
+top: 23 tracks a period, 4.3 tracks a micron, and 362 over each port copy.
 The partitions have no M6 track on those positions, so their router cannot
 use them. The band position, the period and the rule stand in one Tcl file
 that both levels read, and the top converts the reserved tracks of each copy

@@ -17,10 +17,10 @@ posted write is made, a stale way behaves as an invalid one, and the set
 ages keep a stale word from hitting again whatever the scrubbers have done
 (interface document, sections "Set ages" and "Scrubbers"). The bench still
 follows the reads and posted writes of each way, from the descriptors and
-the model's table with the timing that the interface gives them, and fails
-a run in which a way is busy for 64 cycles in a row. The design no longer
-needs that guard, and the ``busy_way`` bench below runs past it on purpose.
-The model also invalidates stale ways that a scrubber may already have
+the model's table with the timing that the interface gives them, and
+reports the longest stretch in which a way had no free cycle for its
+scrubber; the ``busy_way`` bench below keeps one way busy for good on
+purpose. The model also invalidates stale ways that a scrubber may already have
 cleared, so the count can only run high. The partition bench steps the
 scrubbers and the set ages and is the reference for them. Any departure of
 the pipeline from the atomic table shows up as a wrong verdict.
@@ -419,15 +419,15 @@ The port partition's sign-off draws its own 30 and 20 mutants from the
 modules of ``afd_port``, and since run 021 it runs the partition's own bench
 (section "Port partition bench"). The top-level bench, with the partition
 where it stands, caught 24 of 30 and 20 of 20 there. The partition bench
-catches 28 of 30 and 20 of 20 (bars 26 and 14, run 031). Its one-cycle
+catches 27 of 30 and 20 of 20 (bars 26 and 14, run 032). Its one-cycle
 resets catch a lost reset of ``s3_valid``, its exact ``SCRUB_POSITION``
 checks catch a wrong set compare in the scrubber's hold, ``forward`` sends
 a stale insert followed two or three cycles later by another descriptor of
 that set in every way, and the victims of ``wrap``, one in every free set,
-catch every mutant drawn in ``afd_port_age.sv`` (ten in run 031's draw),
-since each such mutant acts on single sets. The first two of these
-mutants survive. The third survived one earlier draw of the same RTL and
-was set aside by the sign-off command in run 031's:
+catch every mutant drawn in ``afd_port_age.sv`` (ten in run 032's draw),
+since each such mutant acts on single sets. The three mutants below
+survive run 032's draw; run 031's draw of the same RTL set the third aside
+by the sign-off command's rule and drew another in its place:
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +583,8 @@ and was not written.
 ``busy_way_tb`` (``tests/busy_way/busy_way_tb.sv``, runs ``insert`` and
 ``update``, about 4,400 cycles each) keeps way 0 of port 0 busy in every
 cycle with two flows of sets 10 and 20 that take turns from cycle
-r + 4,110, far past the 63 busy cycles of the bench's guard, and checks
+r + 4,110, far past the 63 busy cycles after which release 1.2's
+scrubber took a write, and checks
 every verdict against the model. ``insert`` puts a sampled flow of set 30
 in the slots of t + 64 and t + 72 with a loop share of 0, so its second
 packet must hit and drop. ``update`` sizes a later packet of one flow, from

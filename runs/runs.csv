@@ -106,3 +106,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-23,afd_port_lp,signoff,+8.7,0,+8.6,0,0,2771.8,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS; 32.26 mW a copy; utilization 56.94 % listed in signoff/pending; release run PASS (record 17 of 17)
 031,2026-12-23,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS; every figure equal to release 1.2's; release run PASS (record 17 of 17)
 031,2026-12-23,afd_top_lp,signoff,+43.2,0,+9.4,0,0,2144.6,release 1.3 clean make signoff --record at 7bc2e10; SIGNOFF PASS with the power goal (143.40 mW); flat setup SS +17.3 and hold FF +8.1; insertion 525.8; skew 86.7; own checks pass but utilization (pending); release run PASS at 290f355 (record 20 of 20)
+032,2026-12-23,afd_port,layout,+6.3,0,+8.6,0,0,2785.0,outline sized from the netlist at 54 % and 1.5:1 (127.392 x 84.960 um); router's figures; utilization 54.07 %
+032,2026-12-23,afd_top,layout,+45.2,0,+6.4,0,0,2181.8,outline from the new abstracts (266.784 x 248.800 um); pins carried onto the new outlines; router's figures
+032,2026-12-23,afd_port_lp,signoff,+9.6,0,+8.9,0,0,2785.0,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS; 32.25 mW a copy; utilization 54.07 %; release run PASS (record 17 of 17)
+032,2026-12-23,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS; figures equal to run 031's; release run PASS (record 17 of 17)
+032,2026-12-23,afd_top_lp,signoff,+53.2,0,+5.8,0,0,2181.8,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS with the power goal (143.62 mW); flat setup SS +17.3 and hold FF +6.4; insertion 521.0; skew 78.7; every own check passes with nothing listed; release run PASS at f204419 (record 20 of 20)
