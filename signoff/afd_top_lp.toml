@@ -62,7 +62,7 @@ plusargs = ["+test=group", "+test=period"]
 
 # REGISTER TABLE
 # Every register's reset value and the unmapped addresses, read at the register port after reset and compared
-# with the register tables of the interface notes, kept in the bench apart from the design's package.
+# with the register tables of the interface document, kept in the bench apart from the design's package.
 [[extra_bench]]
 top = "register_table_tb"
 files = ["tests/register_table/register_table_tb.sv"]

@@ -1,13 +1,9 @@
-// Reset values of the register map, read at the register port of afd_top after both resets and compared with
-// the values of the interface notes (section "Registers"). The addresses and values are written here as
-// literals: the reference model takes them from the design's package, so a wrong constant there would change
-// the design and the model alike, and only a table kept apart from both can show it.
+// Register reset values and lower bounds of afd_top, read at the register port.
 `timescale 1ns/1ps
 
 module register_table_tb;
 
-  import afd_pkg::PORTS, afd_pkg::QUEUES_PER_PORT, afd_pkg::SCAN_CHAINS, afd_pkg::TUPLE_BITS,
-         afd_pkg::LENGTH_BITS, afd_pkg::QUEUE_BITS, afd_pkg::HANDLE_BITS, afd_pkg::DEPTH_BITS;
+  import afd_pkg::PORTS, afd_pkg::QUEUES_PER_PORT, afd_pkg::SCAN_CHAINS, afd_pkg::HANDLE_BITS;
 
   localparam real MGMT_PERIOD = 4.0;
   localparam int CYCLE_LIMIT = 120000;
@@ -15,14 +11,14 @@ module register_table_tb;
   localparam int ACK_LIMIT = 2000;                 // clk cycles that one access may take
   localparam int EPOCH_READ_LIMIT = 4000;          // EPOCH is read before the first tick, at r + 4,098
 
-  // THE REGISTER TABLES
-  // Top (base 0x0000)
+  // REGISTER TABLES
+  // Addresses and values are literals, because the model takes its constants from the design's package and
+  // would follow a wrong one.
   localparam logic [31:0] ID = 32'hAFD0_0100 | 32'(QUEUES_PER_PORT);
   localparam logic [31:0] EPOCH_CYCLES = 32'd4096;
   localparam logic [31:0] SAMPLE_PROBABILITY = 32'h0000_0400;
   localparam logic [31:0] SAMPLE_SEED [4] = '{32'h1357_9BDF, 32'h2468_ACE1, 32'h0F1E_2D3C, 32'h4B5A_6978};
   localparam logic [31:0] RANDOM_SEED [4] = '{32'h9E37_79B9, 32'h7F4A_7C15, 32'h85EB_CA6B, 32'hC2B2_AE35};
-  // Port partition p (base 0x1000 + p x 0x1000) and the fair-share partition (base 0x5000)
   localparam logic [31:0] SHARE_ALL_ONES = 32'h00FF_FFFF;
   localparam logic [31:0] LOOP_CYCLES = 32'd256;
   localparam logic [11:0] PORT_UNMAPPED [7] = '{12'h001, 12'h003, 12'h00A, 12'h00F, 12'h0FF, 12'h400, 12'hFFF};
@@ -47,7 +43,7 @@ module register_table_tb;
   end
 
   // DEVICE UNDER TEST
-  // No descriptor and no depth report reaches it, so every counter and depth keeps its reset value.
+  // No descriptor or depth report is sent, so every counter and depth keeps its reset value.
   logic rst_n;
   logic mgmt_rst_n;
   logic [PORTS-1:0] vrd_valid;
@@ -164,15 +160,13 @@ module register_table_tb;
     end
   end
 
-  // No descriptor is sent, so no verdict may leave.
+  // NO VERDICTS
   always @(negedge clk) begin
     if (reset_seen_high && cycle > release_edge + 2 && vrd_valid !== '0)
       fail($sformatf("verdict valid %b with no descriptor sent", vrd_valid));
   end
 
   // REGISTER PORT
-  // One access at a time, issued and retired on the falling edge of mgmt_clk, as the interface notes give the
-  // protocol: the request is held until reg_ack, whose cycle carries the read data.
   bit host_busy;
   bit host_done;
   logic [31:0] host_rdata;
@@ -207,8 +201,7 @@ module register_table_tb;
     end
   end
 
-  // Reads one register and compares all 32 bits with the table's value; mask keeps the bits that the table
-  // fixes at that time.
+  // Only the bits in mask are compared.
   task automatic expect_read(input string name, input logic [15:0] address, input logic [31:0] value,
                              input logic [31:0] mask = 32'hFFFF_FFFF);
     register_access(0, address, 0);
@@ -226,7 +219,7 @@ module register_table_tb;
     return 16'h5000 + {4'h0, offset};
   endfunction
 
-  // THE TEST
+  // RESET VALUES
   task automatic top_registers();
     expect_read("EPOCH", 16'h0002, 32'h0);
     if (cycle > release_edge + EPOCH_READ_LIMIT)
@@ -248,9 +241,8 @@ module register_table_tb;
     expect_read("unmapped", 16'h0FFF, 32'h0);
   endtask
 
-  // The table's lower bounds: EPOCH_CYCLES stores a value below 1,024 as 1,024, and LOOP_CYCLES stores 128
-  // for bits 15:0 below 128. Bits above a register's width read 0. A write to afd_fair lands in the gap
-  // between two passes, whichever it is, and its read waits for the next gap, so neither needs the pass times.
+  // LOWER BOUNDS
+  // A write to afd_fair lands in whichever gap between passes comes first, and the read waits for the next one.
   task automatic lower_bounds();
     register_access(1, 16'h0001, 32'hFF00_0005);
     expect_read("EPOCH_CYCLES after a write of 5", 16'h0001, 32'd1024);
@@ -266,7 +258,7 @@ module register_table_tb;
     expect_read("LOOP_CYCLES after a write of 129", fair_address(12'h001), 32'd129);
   endtask
 
-  // STATUS and SCRUB_POSITION are left out: the sweep ends and the scrubbers move while the reads run.
+  // STATUS and SCRUB_POSITION are left out, because the sweep ends and the scrubbers move during the reads.
   task automatic port_registers(input int p);
     expect_read($sformatf("port %0d PROTOCOL_ERRORS", p), port_address(p, 12'h008), 32'h0);
     expect_read($sformatf("port %0d QUEUE_ERRORS", p), port_address(p, 12'h009), 32'h0);
@@ -279,7 +271,7 @@ module register_table_tb;
       expect_read($sformatf("port %0d unmapped", p), port_address(p, PORT_UNMAPPED[i]), 32'h0);
   endtask
 
-  // STATUS: bit 0 reads 1 and bits 15:1 are 0; bits 31:16 count passes, which run while the reads do.
+  // The pass count in STATUS bits 31:16 runs during the reads.
   task automatic fair_registers();
     expect_read("CONTROL", fair_address(12'h000), 32'h1);
     expect_read("LOOP_CYCLES", fair_address(12'h001), LOOP_CYCLES);
