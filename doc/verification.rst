@@ -628,6 +628,51 @@ runs every bench (CI at ``290f355``) catches the last two. Two survive:
   had not finished after ten minutes, and it was not kept. This survivor
   stays open.
 
+Register table
+--------------
+
+The model imports the design's package (``rtl/afd_pkg.sv``), so it takes
+the register map, the reset values, the lower bounds of ``EPOCH_CYCLES``
+and ``LOOP_CYCLES``, the hash and LFSR polynomials and the stale lag from
+the same constants as the RTL. A wrong constant there changes the design
+and the model alike, and no comparison with the model can show it: the
+locked bench passes with the reset seed of port 1's sample LFSR at
+0x2468ACE0 instead of 0x2468ACE1.
+
+``register_table_tb`` (``tests/register_table/register_table_tb.sv``, one
+run ``+test=reset``, 20,467 cycles) keeps the register tables of the
+interface document (section "Registers") apart from the package: every
+address and value is a literal in the bench, and only ``QUEUES_PER_PORT``
+comes from the package (the ID's low byte and the number of queues read).
+After both resets, with no descriptor or depth report sent, it reads at the
+register port and compares all 32 bits of:
+
+- every top register (``EPOCH`` before the first tick), the eight seeds
+  among them;
+- ``PROTOCOL_ERRORS``, ``QUEUE_ERRORS`` and every ``FAIR_SHARE``,
+  ``PACKETS`` and ``DROPS`` of each port;
+- every scalar register of ``afd_fair`` and its ``TARGET``, ``DEPTH``,
+  ``LOOP_SHARE`` and ``LOOP_PREVIOUS`` of every active queue. Of
+  ``STATUS`` it compares bits 15:0, since its pass count runs;
+- unmapped addresses in each block and outside them, which read 0;
+- ``EPOCH_CYCLES`` after writes of 5, 1,023 and 1,025, and ``LOOP_CYCLES``
+  after writes of 3, 127 and 129.
+
+That is 537 reads. The ports' ``STATUS`` and ``SCRUB_POSITION`` are left
+out, since the sweep ends and the scrubbers move while the reads run; the
+model checks them in ``sweep`` and ``aging``. The bench also fails on a
+verdict, since none may leave, and on a ``reg_ack`` that is unknown, that
+answers no request or that does not come within 2,000 cycles.
+
+It is an extra bench of ``afd_top_lp``, so it runs under the coverage and
+mutant checks but not at a release. Run 033 ran it on hand-made copies of
+the package (``runs/033_register_table.rst``). It fails on that seed, on
+bit 0 of port 2's drop seed, on ``SAMPLE_SEED`` moved to 0x005, on bit 0 of
+the share reset value, on the ID's version 0x03 and on ``EPOCH_CYCLES``'
+and ``LOOP_CYCLES``' lower bounds raised by one, and it passes on the
+design. The locked bench passes on four of those copies, the two seeds and
+the two lower bounds; it was not run on the other three.
+
 Known weaknesses
 ----------------
 
@@ -638,6 +683,16 @@ Known weaknesses
 - An age period of 256 or 512 epochs would behave as one of 1,024 under
   every legal ``in_epoch``, so no test can tell those periods apart. Only
   the bounds on a word's age differ, and all three keep them.
+- Three constants of the design's package have no check apart from the
+  model, which shares them. Copies with one bit changed in each pass every
+  top-level bench, the extra ones included (run 033): the sample LFSR's
+  polynomial (0x00400005 for 0x00400007), the drop LFSR's (0x46000003 for
+  0x46000001) and the stale lag (25 epochs for 24). A test of each would
+  compare draws or a staleness edge at the pins with values worked out
+  outside the package, and none was written. Of the hash polynomials, a
+  changed tag CRC stops ``forward`` and ``scrub``, which find no tuple for
+  a hash bit, and a changed set CRC stops ``busy_way``, whose flows name
+  their sets as literals.
 - The ``if (conflict)`` arm of the scrubber's check cycle is never taken in
   any run. The partition model counts the cancelled scrubber writes in
   ``scrub``, and the RTL's pointer matches each of them, so those writes are

@@ -111,3 +111,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,2026-12-23,afd_port_lp,signoff,+9.6,0,+8.9,0,0,2785.0,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS; 32.25 mW a copy; utilization 54.07 %; release run PASS (record 17 of 17)
 032,2026-12-23,afd_fair_lp,signoff,+24.6,0,+11.6,0,0,2804.6,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS; figures equal to run 031's; release run PASS (record 17 of 17)
 032,2026-12-23,afd_top_lp,signoff,+53.2,0,+5.8,0,0,2181.8,release 1.3 clean make signoff --record at fddbab2; SIGNOFF PASS with the power goal (143.62 mW); flat setup SS +17.3 and hold FF +6.4; insertion 521.0; skew 78.7; every own check passes with nothing listed; release run PASS at f204419 (record 20 of 20)
+033,2026-12-24,afd_top_lp,mutants,,,,,,,register-table bench (tests/register_table) added at b46b17e; lock design bench coverage and mutants PASS; mutants 27 of 30 and 18 of 20 (locked bench 27 and 16); the bench fails on the filed seed fault and six hand-made package faults; LFSR polynomials and stale lag left without a test
